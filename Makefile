@@ -49,20 +49,27 @@ check-xprop: synth
 
 # whole sign-off: the layout to GDS, the project's own checks and the signoff command. The signoff
 # run compares the committed views with those that check-handoff rebuilds, so it follows the checks.
+# Every check runs even when one before it fails, and the signoff run follows in any case; the
+# target then fails if any check failed.
 .PHONY: signoff-checks signoff-run
+signoff: SHELL := /bin/bash
 signoff: final
-	$(MAKE) signoff-checks
-	$(MAKE) signoff-run
+	$(MAKE) signoff-checks; checks=$$?; $(MAKE) signoff-run && exit $$checks
 
+signoff-checks: SHELL := /bin/bash
 signoff-checks: final
-	$(MAKE) check-scan
-	$(MAKE) check-clock-gating
-	bash tests/xprop/run.sh $(BUILD)/xprop_final $(BUILD)/flow/6_final.v
-	python3 flow/check_vt.py $(BUILD)/flow/6_final.v
-	! python3 flow/check_vt.py tests/cases/flow/slvt_heavy.v
-	python3 flow/check_macros.py --netlist $(BUILD)/flow/6_final.v
-	TGE_CHECK_DB=6_final.odb $(MAKE) check-floorplan
-	$(MAKE) check-handoff
+	failed=""; \
+	$(MAKE) check-scan || failed="$$failed check-scan"; \
+	$(MAKE) check-clock-gating || failed="$$failed check-clock-gating"; \
+	$(MAKE) check-clock-slew-fault || failed="$$failed check-clock-slew-fault"; \
+	bash tests/xprop/run.sh $(BUILD)/xprop_final $(BUILD)/flow/6_final.v || failed="$$failed xprop"; \
+	python3 flow/check_vt.py $(BUILD)/flow/6_final.v || failed="$$failed vt"; \
+	! python3 flow/check_vt.py tests/cases/flow/slvt_heavy.v || failed="$$failed vt-fault"; \
+	python3 flow/check_macros.py --netlist $(BUILD)/flow/6_final.v || failed="$$failed macros"; \
+	TGE_CHECK_DB=6_final.odb $(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) check-handoff || failed="$$failed check-handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff-checks: all passed"
 
 signoff-run: final
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tge

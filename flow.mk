@@ -18,7 +18,7 @@ flow_hash = $(shell (echo '$(2)'; for file in $(1); do echo "$$file"; cat "$$fil
 
 FLOW_RTL = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
 FLOW_COMMON = flow/settings.tcl flow/scripts/load.tcl flow/scripts/libraries.tcl
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/scripts/synth.tcl flow/scripts/macro_set.sh \
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/scripts/synth.tcl flow/scripts/reset_enable_map.v flow/scripts/macro_set.sh \
   flow/constraints/tge_func.sdc flow/check_macros.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/scripts/2_1_scan.tcl flow/scripts/2_2_floorplan.tcl \
   flow/scripts/2_3_pdn.tcl flow/pins/tge.pins flow/constraints/tge_func.sdc
@@ -27,11 +27,12 @@ FLOW_PLACE_INPUTS = $(FLOW_COMMON) flow/scripts/3_1_global_place.tcl flow/script
   flow/constraints/tge_func.sdc
 FLOW_ROUTE_COMMON = $(FLOW_COMMON) flow/settings_route.tcl flow/constraints/tge_func.sdc
 FLOW_CTS_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/4_1_clock_tree.tcl flow/scripts/4_2_macro_clocks.tcl \
-  flow/scripts/4_3_repair_timing.tcl flow/scripts/port_registers.tcl flow/scripts/scan_reorder.tcl
-FLOW_GRT_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_1_global_route.tcl
+  flow/scripts/4_3_repair_timing.tcl flow/scripts/port_registers.tcl flow/scripts/scan_reorder.tcl \
+  flow/scripts/clock_slew.tcl
+FLOW_GRT_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_1_global_route.tcl flow/scripts/clock_slew.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_2_detail_route.tcl
 FLOW_ECO_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_3_eco_extract.tcl flow/scripts/5_3_eco.tcl flow/scripts/port_registers.tcl \
-  flow/scripts/port_register_gates.tcl
+  flow/scripts/port_register_gates.tcl flow/scripts/clock_slew.tcl
 FLOW_FINAL_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/6_1_fill.tcl flow/scripts/6_2_final.tcl flow/scripts/gds.py \
   flow/scripts/port_registers.tcl
 
@@ -86,12 +87,15 @@ FLOW_ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/tge/base
 
 FLOW_STAGE_ENV = TGE_ROOT=$(CURDIR) TGE_FLOW_DIR=$(abspath $(FLOW_BUILD)) TGE_THREADS=$(FLOW_THREADS) \
   TGE_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME)
+# A third argument names the log, for a script that runs more than once.
 flow_stage = mkdir -p $(FLOW_BUILD)/logs && start=$$(date +%s) && $(FLOW_STAGE_ENV) $(2) openroad -no_init -no_splash \
-  -threads $(FLOW_THREADS) -exit flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0 \
-  && echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/logs/times.txt
+  -threads $(FLOW_THREADS) -exit flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(or $(3),$(1)).log; \
+  test $${PIPESTATUS[0]} -eq 0 && echo "$(or $(3),$(1)) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/logs/times.txt
 
 # Stages after the tree time both corners in one session.
 FLOW_BOTH_CORNERS = TGE_CORNERS="slow fast"
+# The clock slew check times TT alone, on the database that it names.
+flow_clock_slew = TGE_CORNERS=typical TGE_CLOCK_DB=$(1)
 
 .PHONY: synth floorplan place cts grt route eco final early check-floorplan
 synth: $(FLOW_SYNTH_STAMP)
@@ -140,6 +144,7 @@ $(FLOW_CTS_STAMP): | $(FLOW_PLACE_STAMP)
 	$(call flow_stage,4_1_clock_tree)
 	$(call flow_stage,4_2_macro_clocks)
 	$(call flow_stage,4_3_repair_timing,$(FLOW_BOTH_CORNERS))
+	$(call flow_stage,clock_slew,$(call flow_clock_slew,4_cts.odb),4_4_clock_slew)
 	touch $@
 
 # Detailed routing starts only from a global route without overflow, which 5_1 refuses to save.
@@ -147,6 +152,7 @@ $(FLOW_GRT_STAMP): SHELL := /bin/bash
 $(FLOW_GRT_STAMP): | $(FLOW_CTS_STAMP)
 	rm -f $(FLOW_BUILD)/stamps/grt.* $(FLOW_BUILD)/5_1_grt.odb
 	$(call flow_stage,5_1_global_route,$(FLOW_BOTH_CORNERS))
+	$(call flow_stage,clock_slew,$(call flow_clock_slew,5_1_grt.odb) TGE_CLOCK_REPAIR=1,5_1_clock_slew)
 	touch $@
 
 $(FLOW_ROUTE_STAMP): SHELL := /bin/bash
@@ -161,6 +167,7 @@ $(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
 	rm -f $(FLOW_BUILD)/stamps/eco.* $(FLOW_BUILD)/5_3_eco.odb
 	$(call flow_stage,5_3_eco_extract)
 	$(call flow_stage,5_3_eco,$(FLOW_BOTH_CORNERS))
+	$(call flow_stage,clock_slew,$(call flow_clock_slew,5_3_eco.odb) TGE_CLOCK_REPORT_ONLY=1,5_4_clock_slew)
 	touch $@
 
 # The final database, DEF, netlist and GDS; the fakeregfiles have no layout and stay empty cells.
@@ -245,6 +252,18 @@ check-clock-gating: final
 	  openroad -no_init -no_splash -exit flow/check_clock_gating.tcl > $(FLOW_BUILD)/faults/check_clock_gating.log
 	grep -q "^  NONE  *u_read_front/sh_rd_data  *1 " $(FLOW_BUILD)/faults/check_clock_gating.log
 	$(FLOW_STAGE_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/check_clock_gating.tcl
+
+# The clock slew check on the built tree with one register moved away from its leaf buffer, which
+# must fail on that register
+.PHONY: check-clock-slew-fault
+check-clock-slew-fault: SHELL := /bin/bash
+check-clock-slew-fault: cts
+	mkdir -p $(FLOW_BUILD)/faults
+	$(FLOW_STAGE_ENV) openroad -no_init -no_splash -exit tests/cases/flow/clock_slew_fault.tcl
+	! $(FLOW_STAGE_ENV) $(call flow_clock_slew,faults/clock_slew_fault.odb) openroad -no_init -no_splash -exit \
+	  flow/scripts/clock_slew.tcl > $(FLOW_BUILD)/faults/clock_slew.log 2>&1
+	grep -q 'clock slew: .* worst .* on u_write_path/u_sched/wr_data\[137\]\$$_DFF_P_/CLK' $(FLOW_BUILD)/faults/clock_slew.log
+	@echo "check-clock-slew-fault: the check failed on the moved register"
 
 # layout picture of the routed design
 .PHONY: route-image

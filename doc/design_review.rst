@@ -146,9 +146,12 @@ specification* and *tge interface*, and the last column names the run or check t
      - A leaf cluster 40 um across leaves a flop 20 um from its buffer, and 20 clock pins reach
        102.8 ps of slew at TT against 60 ps. The flow never reads clock-pin slew.
      - medium
-     - The macro gates are sized for the 25 fF macro clock pin in the macro-clock stage (ICGx1 gives
-       384 ps at SS). Clock-pin slew is to be reported after the tree and after the ECO.
-     - sign-off ``clocks`` on the next routed layout
+     - Clusters of 10 sinks within 20 um, far registers buffered apart, clock wires over 60 um
+       repaired, far macro taps repeated; the macro gates are sized for the 25 fF macro clock pin
+       (ICGx1 gives 384 ps at SS). Clock-pin slew is read at TT after the tree (stops the run),
+       at global route (drivers sized up, then stops the run) and after the ECO (report).
+     - ``reports/*_clock_slew.rpt``, ``make check-clock-slew-fault`` (fails on a register moved
+       150 um from its leaf), sign-off ``clocks``
    * - C3
      - Taps are left movable after tapcell, and a detailed placement moves bottom-row taps by up to
        five rows, leaving 45 cells over 30 um from a tap.
@@ -185,3 +188,11 @@ specification* and *tge interface*, and the last column names the run or check t
        it over.
      - ``bench run test=workload``, ``bench run test=random``, ``make check-gates`` (bytes written),
        coverage
+   * - C8
+     - Synthesis gates no register whose synchronous reset overrides its enable, since the reset
+       must act while the enable is low: 1,281 flops on the second run's netlist.
+     - medium
+     - Synthesis folds the reset into the enable before clock gating, which keeps the function
+       (the reset loads either way) and lets the gate open in reset cycles.
+     - ``make check-clock-gating`` (share of flops behind a gate, every ungated group with its
+       reason), sign-off ``rtl`` and ``gatesim``, ``make check-xprop``

@@ -387,7 +387,11 @@ no clock muxes and no generated clocks. In ``shift`` both clocks run at 100 MHz.
 
 Clock gates sit behind the wrapper ``tge_clock_gate`` (ICGx1_ASAP7_75t), with the test enable on
 ``scan_en``. The read path gates the input skid on ``sh_rd_ready`` and each half of each lane's
-output registers on its served flag, and synthesis gates the other enabled registers. Every macro
+output registers on its served flag, and synthesis gates the other enabled registers, every four or
+more flops that share an enable behind one gate. A register whose synchronous reset overrides its
+enable could not be gated so, since its reset must act while the enable is low: synthesis folds the
+reset into the enable first (flow/scripts/reset_enable_map.v), so that the gate opens in reset
+cycles too. On the second run's netlist 1,281 such flops were ungated. Every macro
 clock port has a gate of its own in its wrapper: each bank macro on its ``ce``, and each register
 file's write and read clocks on ``wen`` and ``ren``. All of these enables come from registers
 through internal logic, never from a port in the same cycle. The request skid gates its head on
@@ -402,6 +406,22 @@ address path into the macros has about 750 ps of slack at no offset (see Timing 
 offset leaves about 45 ps at the output registers for hold (the 218 ps clock-to-output less a 10%
 early derate, less 150 ps). The achieved
 offset is recorded with the clock tree run in runs/.
+
+The tree's leaf nets are routed on the signal layers, so their wires, and not the buffers, set the
+slew at the clock pins, against the limit of 60 ps at TT. The second run's tree (clusters of 20 sinks
+within 40 um) left 20 register clock pins over it, up to 102.8 ps, on registers 20 um or more from
+their leaf buffer. The tree is therefore built with clusters of 10 sinks within 20 um, a fanout
+limit of 10 for the gated nets that the tree builder does not cluster, a buffer of its own for any
+group of registers more than 20 um from its leaf buffer (port registers aside, which must stay
+near the mean arrival), and a repair of clock wires longer than 60 um. A macro whose tree net lies
+more than 60 um from its clock buffer is fed through a repeater halfway. The flow reads the slew at
+every pin of both trees at TT, in a session of its own, and holds the sinks (register, clock gate
+and macro clock pins) to the limit; the tree's own buffer inputs are listed too, since their slew
+counts in the tree's delays. After the tree stage (placement estimates) a sink over 60 ps stops the
+run. At global route the driver of each net with a sink over 55 ps (the 5 ps margin covers the gap
+to extracted parasitics) is sized up, up to three rounds, and a sink still over stops the run before
+detailed routing. After the ECO the figures are a report on extracted parasitics, since sign-off
+then judges the whole layout.
 
 The port budgets count from the mean register arrival, so every register on a port path must be
 clocked within 5% of the period (50 ps) of that mean at every corner. On the first routed layout 62

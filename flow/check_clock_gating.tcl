@@ -68,25 +68,15 @@ set reasons {
     u_gather/u_descriptor/g_sequencer*.u_pixel_seq/shift_bit u_gather/u_descriptor/g_sequencer*.u_pixel_seq/advance
     u_write_path/u_pending/read_high
   }
-  open "synchronous reset over the enable, which the synthesis clock gating leaves ungated" {
-    u_gather/g_agen*.u_agen/k_count u_gather/g_agen*.u_agen/phase u_gather/g_agen*.u_agen/r_count
-    u_gather/g_agen*.u_agen/s_count u_gather/g_agen*.u_agen/step
-    u_gather/u_descriptor/base u_gather/u_descriptor/dil_h u_gather/u_descriptor/dil_w u_gather/u_descriptor/fill_pattern
-    u_gather/u_descriptor/first_row u_gather/u_descriptor/halo_h u_gather/u_descriptor/halo_w
-    u_gather/u_descriptor/pixel_count u_gather/u_descriptor/reg_rdata u_gather/u_descriptor/size_c
-    u_gather/u_descriptor/size_h u_gather/u_descriptor/size_n u_gather/u_descriptor/size_w
-    u_gather/u_descriptor/start_n u_gather/u_descriptor/start_p u_gather/u_descriptor/start_q
-    u_gather/u_descriptor/stride_h u_gather/u_descriptor/stride_n u_gather/u_descriptor/stride_w
-    u_gather/u_descriptor/swizzle u_gather/u_descriptor/tile_count u_gather/u_descriptor/turn u_gather/u_descriptor/window
-    u_gather/u_descriptor/g_sequencer*.u_pixel_seq/accumulator u_gather/u_descriptor/g_sequencer*.u_pixel_seq/bit_index
-    u_gather/u_descriptor/g_sequencer*.u_pixel_seq/final_add u_gather/u_descriptor/g_sequencer*.u_pixel_seq/pixel_sequence
-    u_gather/u_descriptor/g_sequencer*.u_pixel_seq/remaining u_gather/u_descriptor/g_sequencer*.u_pixel_seq/setup_op
+  accepted "enable, with its synchronous reset folded in by synthesis, shared by fewer flops than the four that synthesis gates (TGE_CLOCK_GATE_MIN_FLOPS)" {
+    u_gather/g_agen*.u_agen/phase u_gather/g_agen*.u_agen/step
     u_gather/u_descriptor/g_sequencer*.u_pixel_seq/setup_phase u_gather/u_descriptor/g_sequencer*.u_pixel_seq/state
-    u_reg_bridge/access_rdata u_reg_bridge/held_addr u_reg_bridge/held_wdata u_reg_bridge/reg_addr
-    u_reg_bridge/reg_wdata u_reg_bridge/response_rdata
-    u_ring_node/byte_index u_ring_node/packet u_ring_node/send_valid u_ring_node/state u_ring_node/_*_
-    u_ring_node/link_in/receive_data u_ring_node/link_out/link_data u_ring_node/link_out/settle_count
-    u_write_path/u_arbiter/rr_pointer u_write_path/u_arrival/next_pointer
+    u_gather/u_descriptor/turn
+    u_ring_node/byte_index u_ring_node/link_out/settle_count u_ring_node/packet u_ring_node/send_valid
+    u_ring_node/state u_write_path/u_arbiter/rr_pointer
+  }
+  open "register whose name synthesis lost, left ungated with its reason not traced" {
+    u_ring_node/_*_
   }
   open "macro clock pin with no clock gate in its wrapper" {
     {* (fakeram_*)} {* (fakeregfile_*)}

@@ -28,3 +28,4 @@ export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = $(TGE_ROOT)/flow/scripts/synth.tcl
 export TGE_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export TGE_CLOCK_GATE_MIN_FLOPS = 4
+export TGE_RESET_ENABLE_MAP = $(TGE_ROOT)/flow/scripts/reset_enable_map.v

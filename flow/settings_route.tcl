@@ -5,8 +5,22 @@
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+# Leaf nets are routed on the signal layers (M2 and M3 mostly), where a detour of a few times the
+# net's length gave 100 ps at TT on 40 um clusters, so the clusters stay small.
+set clock_cluster_size 10
+set clock_cluster_diameter 20
+# The tree builder clusters only nets of about 150 sinks or more, and splits a smaller gated net
+# down to this many sinks a buffer. It takes the number from a fanout limit on the design, which the
+# tree stage sets for its own session.
+set clock_leaf_fanout 10
+# It leaves the clock port nets and its last branches unbuffered over up to 120 um, so wires longer
+# than this are buffered after it.
+set clock_wire_length 60.0
+# Registers further than this from their leaf buffer get a buffer of their own.
+set clock_leaf_reach 20.0
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+# Sign-off's limit on the clock pins at TT. The flow holds every pin of the tree to it.
+set clock_slew_limit 60.0
 
 # macro clocks
 # The banks are clocked 150 ps before the registers' mean arrival (the plan's early offset).
@@ -16,6 +30,9 @@ set macro_clock_buffer_delay 25.0
 set macro_clock_gate ICGx8DC_ASAP7_75t_R
 set macro_clock_gate_delay 40.0
 set macro_clock_wire_delay 0.3
+# a tap further than clock_wire_length drives the macro's buffer through this repeater
+set macro_clock_repeater BUFx12_ASAP7_75t_L
+set macro_clock_repeater_delay 15.0
 # free tree nets are looked for within each reach in turn, until one comes within the tolerance
 set macro_clock_reach {60.0 90.0 120.0}
 set macro_clock_tolerance 40.0
@@ -32,6 +49,11 @@ set routing_adjustment 0.25
 set route_setup_limit 50.0
 # slew and capacitance margin (%) of the design repair after timing repair
 set route_slew_margin 10
+# Global-route parasitics read some clock pins up to 10 ps below their extracted slew, so the check
+# before detailed routing keeps a margin (ps).
+set clock_slew_route_margin 5.0
+# rounds of driver sizing at global route for clock pins over the limit less that margin
+set clock_slew_repair_rounds 3
 
 # ECO on the routed database; the hold margin covers the gap between the flow's extraction and
 # sign-off's

@@ -88,7 +88,8 @@ puts [format "clock tree: register mean arrival %.1f ps, %d ungated tree nets" $
 # first one measured. Where the nearest reach holds no free net within the tolerance of the
 # target, the next one is tried.
 proc choose_tap {pin_x pin_y target} {
-  global taps used dbu macro_clock_reach macro_clock_wire_delay macro_clock_tolerance
+  global taps used dbu macro_clock_reach macro_clock_wire_delay macro_clock_tolerance clock_wire_length \
+    macro_clock_repeater_delay
   set best ""
   set best_cost 1e9
   foreach reach $macro_clock_reach {
@@ -98,7 +99,9 @@ proc choose_tap {pin_x pin_y target} {
       if {$distance > $reach || [dict exists $used [$net getName]]} {
         continue
       }
-      set cost [expr {abs($time + $macro_clock_wire_delay * $distance - $target) + $macro_clock_wire_delay * $distance}]
+      # a tap beyond the longest clock wire drives the macro's buffer through a repeater
+      set repeater [expr {$distance > $clock_wire_length ? $macro_clock_repeater_delay : 0.0}]
+      set cost [expr {abs($time + $repeater + $macro_clock_wire_delay * $distance - $target) + $macro_clock_wire_delay * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $tap
@@ -159,6 +162,34 @@ dict for {inst record} $hung {
   [$buffer findITerm A] connect [lindex $tap 1]
   dict set hung $inst [list $buffer $tap $offset $pin_x $pin_y]
 }
+
+# repeaters
+# The tree builder buffers no wire longer than clock_wire_length after this stage, and a BUFx12
+# tap 105 to 112 um from a macro's buffer gave 63 to 67 ps of slew at its input at TT against the
+# limit of 60. So a tap beyond that length drives the macro's buffer through a repeater halfway.
+set repeater_master [[ord::get_db] findMaster $macro_clock_repeater]
+set repeaters 0
+dict for {inst record} $hung {
+  lassign $record buffer tap offset pin_x pin_y
+  lassign [[lindex $tap 0] getLocation] tap_x tap_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {double(abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)) / $dbu <= $clock_wire_length} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block $repeater_master "[$buffer getName]_repeater"]
+  set repeated [odb::dbNet_create $block "[$buffer getName]_repeated"]
+  $repeated setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$repeater findITerm A] connect [lindex $tap 1]
+  [$repeater findITerm Y] connect $repeated
+  [$buffer findITerm A] connect $repeated
+  $repeater setLocation [expr {($tap_x + $buffer_x) / 2}] [expr {($tap_y + $buffer_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  incr repeaters
+}
+puts "macro clocks: $repeaters repeaters for taps beyond $clock_wire_length um"
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 set report [open $flow_dir/reports/macro_clocks.rpt w]

@@ -12,6 +12,12 @@ opt -purge
 # registers in the RTL on registered enables, and an inferred gate there would put the late
 # fab_req_ready on a gate enable again, so the skid is left out.
 select -assert-mod-count 1 tge_req_skid*
+# A flop whose synchronous reset overrides its enable cannot be gated, since the reset must act while
+# the enable is low; the map folds the reset into the enable, so that the gate opens for it too.
+techmap -map $::env(TGE_RESET_ENABLE_MAP) * tge_req_skid* %d
+simplemap
+opt_merge
+opt_clean
 clockgate -pos $::env(TGE_CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(TGE_CLOCK_GATE_MIN_FLOPS) \
   * tge_req_skid* %d
 
