@@ -39,8 +39,7 @@ edge, so its own pins must follow the same order. The port budgets of the block 
 A third of the M7 tracks is kept free for the cluster's L1 fill bus, which crosses the block north
 to south: 307 vertical stripes of four tracks (0.256 um) every 0.768 um. The LEF abstract
 leaves them open. The block uses M1 to M7 for signals and M8 and M9 for its power mesh. Its supply
-pins are the M9 stripes, and the chip must join every one of them, since the block's IR-drop share
-(3% per rail) assumes feeds along their whole length.
+pins are the M9 stripes, which the chip feeds from the cluster's bumps as set out under Power feed.
 
 Clocks and resets
 =================
@@ -89,6 +88,72 @@ must then read back each slice to find which one did. Broadcast reads are refuse
 writes a slice takes 1.8 to 3.1 us for each, and a packet passes the full chain of 144 slices in 128
 to 220 us, so a slot is loaded once and then runs its tiles from one GO with only ``sh_release`` from the
 cluster.
+
+Ring over 144 slices
+--------------------
+
+Each slice is one hop. A packet is 8 bytes, from the hop count to the status byte, and every node
+receives the whole packet before it decides, acts and sends it on, so a packet of the master reaches
+slice k after k + 1 hops and comes back to the master after 145 hops whatever its target. A read
+returns its data in the same packet, so a read and a write take the same time. A node that has
+acted on a packet addressed to it rewrites the header to 254 (completed), which every later node
+forwards unchanged and never executes; a header of 255 (broadcast write) is executed by every node
+and keeps its header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Short wires
+     - 40 ns links
+   * - one byte on one link (ring cycles)
+     - 11, simulated
+     - 19, by calculation
+   * - one hop, a packet of 8 bytes plus the decision (ring cycles)
+     - 89 (88 simulated on the link)
+     - 153
+   * - a write or read over 144 slices, master to master (145 hops, plus about 5 cycles at the
+       target)
+     - 12,910 cycles, 129 us
+     - 22,190 cycles, 222 us
+   * - packets in a stream, one every (ring cycles)
+     - 158 simulated at 5 nodes, 182 by calculation at a target
+     - 310
+   * - loading one slot, 16 writes in a stream, the last one back at the master
+     - 15,640 cycles, 156 us
+     - 26,840 cycles, 268 us
+
+The simulated figures come from ``make test-ring`` (five nodes behind a master model,
+``tests/ring/tge_ring_chain_tb.sv``; its log prints them as ``FIGURE`` lines). The figures at
+40 ns links add 4 ring cycles to each of ``req`` and ``ack`` per byte, as in *tge specification*
+(Ring timing); no simulation of 144 nodes was run. The ring reset is one signal for all nodes: each
+node needs 16 ring periods of ``ring_rst_n`` low (160 ns), with neighbouring nodes seeing it no more
+than 7 periods apart, and a node drives its link 9 periods after its own reset rises. Over 144
+slices the master must therefore wait until the last slice's reset has risen, plus 10 periods,
+before its first packet.
+
+Power feed
+----------
+
+The block's IR-drop limit of 3% per rail (21.0 mV at 0.7 V) rests on the feed that sign-off assumes,
+which is a requirement on the chip: the cluster's bumps over the block form a checkerboard of VDD
+and VSS at 50 um per rail (neighbours of the other rail 25 um away), centred on the die, and each
+bump's 16 um pad lands on the block's M9 straps of its rail beneath it. ``sources.VDD`` and
+``sources.VSS`` in ``signoff/tge.toml`` list the feed points (the pad's centre line and 6 um either
+side on each strap). A coarser bump pitch, or a feed from the edges only, gives more drop than the
+figures in the README, and the chip must check the block again with its own feed.
+
+Macro layouts
+-------------
+
+The memories are the platform's fakeram_256x64 (16 banks), fakeregfile_64x64 (4 staging) and
+fakeregfile_32x46 (2 pending-table) macros. The kit has their LEF abstracts and typical-only Liberty
+views, but no layout, so ``tge.gds`` holds each of them as an empty cell of the macro's name, placed
+and connected by the block's routing at its pins. The chip merges the memory compiler's layouts into
+these cells by name when it streams out; the abstracts' pins and obstructions are what the block was
+routed against. All timing through the macros rests on their typical views at every corner (see
+What the views leave out).
 
 Hand-off views
 ==============
@@ -426,6 +491,29 @@ earlier database in a folder that also holds ``macros/``, for example ``HANDOFF_
 ``HANDOFF_DB``, ``HANDOFF_NETLIST``, ``HANDOFF_GDS`` and ``HANDOFF_DIR``. With ``HANDOFF_SPEF``
 empty the models rest on wires estimated from the placement, no ``tge.spef`` is written, and
 ``check-handoff`` fails on the missing file, as it must for views that cannot be handed off.
+
+Known weaknesses
+================
+
+Each of these is known and left as it stands, with its reason:
+
+* Timing, power and IR drop through the 22 macros rest on their typical-only Liberty views at every
+  corner; sign-off derates those cells by 10%, and the models carry no derate (What the views leave
+  out). Every such figure is an estimate.
+* The hand-off SDC of a mode serves all three corners: the corner is chosen by the Tcl variable
+  ``tge_corner`` before the file is read, since the port budgets are referred to the clock ports
+  through each corner's own mean register arrival. A tool that reads the file without the variable
+  gets the SS numbers, so a TT or FF analysis must set it first.
+* The ring figures over 144 slices are calculated from a simulation of five nodes at short wires
+  (Ring over 144 slices); no longer chain was simulated.
+* The Murphi model of the bank pipeline is small (two lanes, one bank pair, two rows, three tags):
+  larger sizes did not finish in ten minutes (model/README.rst). The testbench covers the full
+  size by simulation only.
+* Synthesis names no register for a few flops (three in the ring node and six in the arrival
+  queue), so ``make check-clock-gating`` cannot give them a reason and fails on them; they are
+  listed in ``signoff/pending``.
+* The flow's ECO on the routed database routes the whole design again in detail, about a quarter
+  of an hour an iteration; it changes no result but makes late fixes slow.
 
 Figures
 =======
