@@ -31,6 +31,12 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# The outline is frozen, so the utilization at the floorplan follows the netlist: up to the limit of
+# flow/settings.tcl as it grows, and down to this floor as it shrinks. The clock gating of registers
+# with a reset over their enable (flow/scripts/reset_enable_map.v) took 1.4% of the cell area out
+# after freeze (47.34%); below the floor the outline would be worth a new look.
+set floorplan_utilization_floor 0.46
+
 # settings against the targets
 result settings/utilization [expr {$floorplan_utilization == 0.48}] "floorplan utilization $floorplan_utilization"
 result settings/aspect [expr {$floorplan_aspect_ratio == 1.4}] "aspect ratio $floorplan_aspect_ratio"
@@ -56,9 +62,9 @@ if {$property eq "NULL"} {
   result outline/utilization 0 "the database does not record the area that the floorplan was sized for"
 } else {
   set sized [expr {[$property getValue] / $core_area}]
-  result outline/utilization [expr {$sized >= $floorplan_utilization - 0.005 && $sized <= $floorplan_utilization_limit}] \
-    [format "cells and macros at the floorplan %.2f%% of the core (%.0f%% to %.0f%%)" [expr {100 * $sized}] \
-    [expr {100 * $floorplan_utilization - 0.5}] [expr {100 * $floorplan_utilization_limit}]]
+  result outline/utilization [expr {$sized >= $floorplan_utilization_floor && $sized <= $floorplan_utilization_limit}] \
+    [format "cells and macros at the floorplan %.2f%% of the frozen core (%.0f%% to %.0f%%)" [expr {100 * $sized}] \
+    [expr {100 * $floorplan_utilization_floor}] [expr {100 * $floorplan_utilization_limit}]]
 }
 
 set cell_area 0.0
@@ -79,7 +85,7 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_utilization [expr {$cell_area / $core_area}]
-result placement/utilization [expr {$placed_utilization >= $floorplan_utilization - 0.005 && $placed_utilization <= 0.60}] \
+result placement/utilization [expr {$placed_utilization >= $floorplan_utilization_floor && $placed_utilization <= 0.60}] \
   [format "%.2f%% of the core after placement (at most 60%%)" [expr {100 * $placed_utilization}]]
 
 # keep-outs

@@ -1,0 +1,61 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Changes since the first full pass, the second run to GDS (runs/route_second.rst, commit e92ada9).
+Each names the cause it answers; the figures are in the run records that it names.
+
+RTL, after freeze (runs/closure_first.rst)
+  * Every macro clock port has its own clock gate in its wrapper: each bank on ``ce``, each register
+    file's write and read clocks on ``wen`` and ``ren``, every enable from registers
+    (``fab_ret_valid`` registered in the tracker, ``sh_rd_valid`` only through the bank address
+    registers). Cause: the IR drop of 5.51% VDD on the pending-table register files, whose clock
+    pins toggled every cycle.
+  * The request skid gates its head on ``tail_valid | push_valid`` and its tail on a push behind a
+    valid head, so ``fab_req_ready`` (550 ps outside) reaches only the head's hold select and no
+    clock-gate enable. Cause: the worst setup path of +3.2 ps into the skid's gate enable.
+  * The descriptor's unallocated count, always zero, is removed with its coverage holes.
+
+Synthesis
+  * A register whose synchronous reset overrides its enable has the reset folded into the enable
+    before clock gating (``flow/scripts/reset_enable_map.v``), so synthesis gates it; 86.5% of the
+    flops of the synthesized netlist sit behind a clock gate (1,281 such flops were ungated).
+
+Floorplan and placement
+  * Taps are fixed right after tapcell and their places recorded; the floorplan check fails on a
+    moved tap. Cause: 45 cells beyond 30 um of a tap.
+  * Each macro has its own M5 grid over its M4 rails, stacked to M8 in the free M7 columns.
+  * The ring node, register bridge and ring reset synchronizer are fenced in the west strip beside
+    the ring pins.
+
+Clock trees
+  * The macros' clock gates are hung back on the tree behind one buffer per macro, sized ICGx8DC for
+    the 25 fF macro pin, with a repeater where the tree net lies beyond 60 um.
+  * Clusters of 10 sinks within 20 um, far registers buffered apart, long clock wires repaired.
+    Cause: 20 register clock pins at up to 102.8 ps of slew at TT against 60 ps.
+  * Clock-pin slew is read at TT after the tree and at global route, where it stops the run before
+    detailed routing, and after the ECO as a report.
+  * The scan chains are stitched again after the tree by clock leaf. Cause: 8,898 hold buffers on
+    chain links between tree branches.
+
+Verification
+  * The gather figure counts the bytes of completed tiles; reads racing a gather write are checked;
+    every planned sector is requested exactly once under random ``fab_req_ready``; after the core
+    resets a deep fabric must take all 64 tags again (the mutant that survived).
+  * ``make check-gates``: no macro port is used in a cycle in which its gate is closed.
+  * Scan load-capture-unload on the final netlist against the synthesized one, scan coverage, clock
+    gating report, each with a bad input that fails.
+
+Hand-off
+  * Liberty models of both modes at SS, TT and FF, each corner in a session of its own and without
+    driving cells; stand-alone SDCs with numeric budgets; a scan description; LEF abstract and pin
+    order, committed under ``views/`` and compared by sign-off with the views just built.
+  * Integration notes: the ring over 144 slices, resets, credits, clocks and budgets, the M7
+    reservation, the power feed that the IR figure assumes, the macros' missing layouts and the
+    known weaknesses (doc/integration.rst).
+
+Flow
+  * ``make signoff`` runs every one of the project's checks, then the signoff command even when a
+    check failed, and fails afterwards if any did.
