@@ -152,7 +152,8 @@ $(FLOW_GRT_STAMP): SHELL := /bin/bash
 $(FLOW_GRT_STAMP): | $(FLOW_CTS_STAMP)
 	rm -f $(FLOW_BUILD)/stamps/grt.* $(FLOW_BUILD)/5_1_grt.odb
 	$(call flow_stage,5_1_global_route,$(FLOW_BOTH_CORNERS))
-	$(call flow_stage,clock_slew,$(call flow_clock_slew,5_1_grt.odb) TGE_CLOCK_REPAIR=1,5_1_clock_slew)
+	$(call flow_stage,clock_slew,$(call flow_clock_slew,5_1_grt.odb) TGE_CLOCK_REPAIR=1,5_1_clock_repair)
+	$(call flow_stage,clock_slew,$(call flow_clock_slew,5_1_grt.odb),5_1_clock_slew)
 	touch $@
 
 $(FLOW_ROUTE_STAMP): SHELL := /bin/bash

@@ -149,7 +149,7 @@ specification* and *tge interface*, and the last column names the run or check t
      - Clusters of 10 sinks within 20 um, far registers buffered apart, clock wires over 60 um
        repaired, far macro taps repeated; the macro gates are sized for the 25 fF macro clock pin
        (ICGx1 gives 384 ps at SS). Clock-pin slew is read at TT after the tree (stops the run),
-       at global route (drivers sized up, then stops the run) and after the ECO (report).
+       at global route (sinks over it buffered, then stops the run) and after the ECO (report).
      - ``reports/*_clock_slew.rpt``, ``make check-clock-slew-fault`` (fails on a register moved
        150 um from its leaf), sign-off ``clocks``
    * - C3

@@ -418,9 +418,10 @@ more than 60 um from its clock buffer is fed through a repeater halfway. The flo
 every pin of both trees at TT, in a session of its own, and holds the sinks (register, clock gate
 and macro clock pins) to the limit; the tree's own buffer inputs are listed too, since their slew
 counts in the tree's delays. After the tree stage (placement estimates) a sink over 60 ps stops the
-run. At global route the driver of each net with a sink over 55 ps (the 5 ps margin covers the gap
-to extracted parasitics) is sized up, up to three rounds, and a sink still over stops the run before
-detailed routing. After the ECO the figures are a report on extracted parasitics, since sign-off
+run. At global route each group of sinks over 55 ps (the 5 ps margin covers the gap to extracted
+parasitics) gets a BUFx4 of its own beside it, driven from its net, since the wire and its vias and
+not the driver set such a slew (sizing a driver up to BUFx16f changed nothing); a session of its own
+then reads the slews again, and a sink still over stops the run before detailed routing. After the ECO the figures are a report on extracted parasitics, since sign-off
 then judges the whole layout.
 
 The port budgets count from the mean register arrival, so every register on a port path must be

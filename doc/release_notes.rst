@@ -35,8 +35,8 @@ Clock trees
     the 25 fF macro pin, with a repeater where the tree net lies beyond 60 um.
   * Clusters of 10 sinks within 20 um, far registers buffered apart, long clock wires repaired.
     Cause: 20 register clock pins at up to 102.8 ps of slew at TT against 60 ps.
-  * Clock-pin slew is read at TT after the tree and at global route, where it stops the run before
-    detailed routing, and after the ECO as a report.
+  * Clock-pin slew is read at TT after the tree and at global route (where sinks over the limit get
+    a buffer of their own), stopping the run before detailed routing, and after the ECO as a report.
   * The scan chains are stitched again after the tree by clock leaf. Cause: 8,898 hold buffers on
     chain links between tree branches.
 

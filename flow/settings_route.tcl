@@ -52,8 +52,6 @@ set route_slew_margin 10
 # Global-route parasitics read some clock pins up to 10 ps below their extracted slew, so the check
 # before detailed routing keeps a margin (ps).
 set clock_slew_route_margin 5.0
-# rounds of driver sizing at global route for clock pins over the limit less that margin
-set clock_slew_repair_rounds 3
 
 # ECO on the routed database; the hold margin covers the gap between the flow's extraction and
 # sign-off's

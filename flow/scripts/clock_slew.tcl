@@ -119,7 +119,7 @@ proc is_sink {pin driver} {
   return [expr {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]}]
 }
 
-# {slew pin cell fanout distance driver_name driver sink} for each pin, worst first: the slew at each
+# {slew pin cell fanout distance driver_name driver sink pin} for each pin, worst first: the slew at each
 # pin and its distance from the driver of its net
 proc slew_rows {pins} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -139,7 +139,7 @@ proc slew_rows {pins} {
       set driver_name [get_full_name $driver]
     }
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    lappend rows [list $slew [get_full_name $pin] $cell $fanout $distance $driver_name $driver [is_sink $pin $driver]]
+    lappend rows [list $slew [get_full_name $pin] $cell $fanout $distance $driver_name $driver [is_sink $pin $driver] $pin]
   }
   return [lsort -real -decreasing -index 0 $rows]
 }
@@ -195,66 +195,79 @@ set rows [slew_rows $pins]
 set over [count_over $rows $limit]
 
 # repair at global route (TGE_CLOCK_REPAIR=1)
-# The driver of each net with a pin over the limit is sized up one step, legalized and routed again
-# globally, for up to clock_slew_repair_rounds rounds; the database is saved again. Only sizes with
-# the same pins are used, so the tree and the clock gates keep their connections.
+# A sink over the limit sits at the end of a wire whose resistance, vias included, sets its slew:
+# sizing the net's driver up to BUFx16f left two gate clock pins at 55.5 ps, 18 um from a BUFx16f
+# through an M1-to-M6 route. So the sinks over the limit on each net, grouped within
+# clock_leaf_reach of one another, get a buffer of their own at their centre, driven from that net;
+# the buffer's input is a pin of the tree, which the limit leaves to the tree's delays. The design is
+# legalized and routed again globally, and the database is saved again. Slews read again in the same
+# session kept the old figures (a buffered sink still read its old slew), so this session ends there,
+# and the check follows in a session of its own on the saved database.
 set repaired 0
 if {[info exists ::env(TGE_CLOCK_REPAIR)] && $::env(TGE_CLOCK_REPAIR) eq "1" && $over > 0} {
   if {$source ne "global route"} {
     error "clock slew: repair runs at global route only, not on $source parasitics"
   }
-  set ladders {
-    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
-  }
-  for {set round 1} {$round <= $clock_slew_repair_rounds && $over > 0} {incr round} {
-    set drivers {}
-    foreach row $rows {
-      if {[lindex $row 0] > $limit && [lindex $row 7]} {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $row 6]]]
-        dict set drivers [$inst getName] $inst
+  set buffer_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  set reach [expr {round($clock_leaf_reach * $dbu)}]
+  # over-limit sinks by net: {iterm x y}
+  set by_net {}
+  foreach row $rows {
+    if {[lindex $row 0] > $limit && [lindex $row 7]} {
+      set iterm [sta::sta_to_db_pin [lindex $row 8]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "clock slew: [lindex $row 1] is not a pin of the database"
       }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend by_net [[$iterm getNet] getName] [list $iterm $x $y]
     }
-    global_route -start_incremental
-    set sized 0
-    dict for {cell_name inst} $drivers {
-      set master [[$inst getMaster] getName]
-      if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
-        error "clock slew: cannot size $cell_name ($master)"
-      }
-      set next ""
-      foreach ladder $ladders {
-        set at [lsearch -exact $ladder $size]
-        if {$at >= 0 && $at < [llength $ladder] - 1} {
-          set next [lindex $ladder [expr {$at + 1}]]$suffix
+  }
+  global_route -start_incremental
+  dict for {net_name net_sinks} $by_net {
+    set net [$block findNet $net_name]
+    while {[llength $net_sinks] > 0} {
+      lassign [lindex $net_sinks 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach item $net_sinks {
+        lassign $item iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $item
+        } else {
+          lappend rest $item
         }
       }
-      set next_master [expr {$next eq "" ? "NULL" : [[ord::get_db] findMaster $next]}]
-      if {$next_master eq "NULL"} {
-        puts "clock slew: $cell_name ($master) has no larger size; left as it is"
-        continue
+      set net_sinks $rest
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
       }
-      $inst swapMaster $next_master
-      puts "clock slew: round $round, $cell_name $master -> $next"
-      incr sized
       incr repaired
-    }
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/[file rootname [file tail $database]]_clock_slew_congestion.rpt
-    estimate_parasitics -global_routing
-    lassign [clock_network] pins net_count
-    set rows [slew_rows $pins]
-    set over [count_over $rows $limit]
-    puts [format "clock slew: round %d sized %d drivers, %d sinks over %.1f ps, worst pin %.1f ps" \
-      $round $sized $over $limit [lindex $rows 0 0]]
-    if {$sized == 0} {
-      break
+      set buffer [odb::dbInst_create $block $buffer_master "clkbuf_slew_$repaired"]
+      set buffered [odb::dbNet_create $block "clknet_slew_$repaired"]
+      $buffered setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts "clock slew: clkbuf_slew_$repaired on $net_name for [llength $group] sinks"
     }
   }
-  if {$repaired > 0} {
-    write_db $flow_dir/$database
-    puts "saved $flow_dir/$database with $repaired clock drivers sized up"
-  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/[file rootname [file tail $database]]_clock_slew_congestion.rpt
+  write_db $flow_dir/$database
+  puts "clock slew: $repaired clock buffers added for $over sinks over [format %.1f $limit] ps; saved $flow_dir/$database"
+  exit 0
 }
 
 # worst sink and worst pin of any kind
@@ -275,7 +288,7 @@ set report_file $report_dir/[file rootname [file tail $database]]_clock_slew.rpt
 set report [open $report_file w]
 puts $report [format "%s at TT, %s parasitics: %d clock network pins on %d nets, %d sinks (register, clock gate and macro clock pins), %d register and macro clock pins" \
   $database $source [llength $rows] $net_count $sink_count $sinks]
-puts $report [format "limit %.1f ps: %d sinks over, worst sink %.1f ps on %s; %d tree buffer inputs over, worst pin %.1f ps; %d drivers sized up" \
+puts $report [format "limit %.1f ps: %d sinks over, worst sink %.1f ps on %s; %d tree buffer inputs over, worst pin %.1f ps; %d buffers added" \
   $limit $over [lindex $worst_sink 0] [lindex $worst_sink 1] $tree_over [lindex $rows 0 0] $repaired]
 puts $report ""
 puts $report [format "%7s  %-4s  %-58s %-22s %6s %7s  %s" "slew ps" kind pin cell fanout "um" "net driver"]
