@@ -266,6 +266,17 @@ check-clock-slew-fault: cts
 	grep -q 'clock slew: .* worst .* on u_write_path/u_sched/wr_data\[137\]\$$_DFF_P_/CLK' $(FLOW_BUILD)/faults/clock_slew.log
 	@echo "check-clock-slew-fault: the check failed on the moved register"
 
+# worst setup and hold path of each group of the design on the final layout, one session a corner,
+# for the run records (reports/groups_CORNER.rpt)
+.PHONY: report-groups
+report-groups: SHELL := /bin/bash
+report-groups: final
+	for corner in slow typical fast; do \
+	  $(FLOW_STAGE_ENV) TGE_CORNERS=$$corner TGE_GROUPS_DB=6_final.odb TGE_GROUPS_SPEF=$(abspath $(FLOW_BUILD))/6_final.spef \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/scripts/report_groups.tcl \
+	    > $(FLOW_BUILD)/logs/groups_$$corner.log 2>&1 || exit 1; \
+	done
+
 # layout picture of the routed design
 .PHONY: route-image
 route-image: final
