@@ -122,6 +122,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A cell beside a moved or new one can lose the access to its pins that its old wiring used, so the
+# nets of every cell within half a micron of a changed one are routed again too.
+set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+puts "ECO: $neighbours cells beside or among the changed ones"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -131,7 +165,44 @@ dict for {name net} $touched {
 puts "ECO: $changed new, resized or moved instances, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+# The router can stop on a pin of a cell that the ECO did not touch, with no access point left beside
+# the new wiring (DRT-1231; seen on the SE pin of a read-path output register). The nets of each such
+# pin lose their wires too and the route runs again, up to eco_access_retries times. The pins are
+# read from this stage's log, since the error itself carries only its number.
+set log_file $flow_dir/logs/5_3_eco.log
+set eco_access_retries 3
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= $eco_access_retries || ![file exists $log_file]} {
+    error $message
+  }
+  set input [open $log_file]
+  set text [read $input]
+  close $input
+  set cleared 0
+  foreach {line inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: DRT-1231 names $inst_name, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  if {$cleared == 0} {
+    error $message
+  }
+  puts "ECO: detailed route stopped on DRT-1231; $cleared nets of those pins' cells rerouted, attempt [expr {$attempt + 2}]"
+}
 check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 if {[repair_antennas]} {
   detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
