@@ -109,3 +109,38 @@ No overflow::
      - no sink over 55 ps, worst 50.8 ps on a gate clock pin of the second pixel sequencer
 
 The stage took 10.5 minutes (second run: 29.7).
+
+Detailed route
+--------------
+
+``5_2_detail_route`` from 5_1_grt.odb, 8 threads, converged to no violation in 98.4 minutes (peak
+24.7 GB; the second run took 93.7)::
+
+    [INFO DRT-0199]   Number of violations = 20091.   (iteration 0)
+    3124, 2200, 128, 12, 4, 4, then 0
+    [INFO DRT-0267] cpu time = 12:00:03, elapsed time = 01:38:21, memory = 22140.70 (MB), peak = 24689.15 (MB)
+
+ECO on the routed database
+--------------------------
+
+The flow's extraction of the routed design read::
+
+    before the ECO: worst setup -15.3 ps, worst hold 3.1 ps, 0 slew and 0 capacitance violations
+    port registers on core_clk at slow: 1429, mean 433.8 ps, from -40.9 to +27.2 ps of it, 0 beyond 50 ps
+    port registers on core_clk at fast: 1429, mean 256.4 ps, from -27.3 to +17.7 ps of it, 0 beyond 50 ps
+
+The two setup misses end on clock-gate enables (a gate of the second pixel sequencer and one of the
+arrival queue); two threshold swaps took them to +37.9 ps. No port register was more than 45 ps
+early, so no clock leaf got a delay buffer: the skid head registers that global route of
+runs/closure_first.rst had left 58 ps early now sit within the limit. Hold repair added 37 buffers
+(worst +3.1 -> +10.1 ps at FF), and design repair 7 buffers on 9 slew violations; 241 cells were new,
+resized or moved.
+
+The first ECO route (401e3bd's predecessor, 4756ab7) stopped 11 minutes in::
+
+    [ERROR DRT-1231] Pin u_read_front/sh_rd_data\[698\]$_DFF_P_/SE does not have access point
+
+on an output register of the read path that the ECO had not touched, in the top row below the north
+pins. The stage now also reroutes the nets of every cell within 0.5 um of a changed one (862 cells,
+1,434 nets in all), and after such a stop reroutes the nets of the named cell and routes again. On
+the second try the same pin stopped the first route again; the retry routed on.

@@ -25,11 +25,19 @@ on 20 pins, against 60 ps) and tap reach (45 cells beyond 30 um).
 Since then the RTL has changed after freeze for those misses (runs/closure_first.rst): every macro
 clock port has its own clock gate, the request skid's gates take registered enables, and the
 descriptor's dead count is gone. The flow fixes the taps, fences the ring logic beside its pins,
-sizes the macro clock gates for their pins and stitches the scan chains again after the clock tree
-(hold buffers of the tree stage 8,898 -> 3,824), and gives every macro M5 straps of its own (on the
-second run's routed database rebuilt with them, sign-off reads IR 2.63% VDD and 2.96% VSS, an
-estimate). That layout has been built to global route only; the table below is still the second
-run's.
+sizes the macro clock gates for their pins, stitches the scan chains again after the clock tree,
+gives every macro M5 straps of its own, builds the tree with small clusters and buffered far
+registers, reads clock-pin slew at TT after the tree and at global route (and stops the run on a
+sink over the limit), and synthesis gates the registers whose reset overrides their enable.
+
+The third run to GDS (runs/closure_second.rst) took that design from an empty build folder through
+detailed routing with no router violation: placement +73.2 ps at SS, tree stage 4,079 hold
+buffers (second run 8,898), global route +10.4 ps setup and +14.6 ps hold with no overflow and no
+clock sink over 55 ps at TT, detailed route clean in 98 minutes. Its ECO on the routed database
+stopped twice on pins without access point (DRT-1231) on registers it had not touched; the stage now
+reroutes the nets of the cells beside its changes and retries after such a stop, and that run was
+still routing when this status was written. No layout of the new design has been signed off yet, so
+the table below is still the second run's, and `signoff/pending` keeps its figures.
 
 ## Targets and results
 
@@ -71,7 +79,7 @@ SRAM views and are estimates.
 | tests/ | generated bench cases, the model's tests, the ring chain test, bad inputs for the flow checks |
 | flow/ | constraints by mode, ORFS synthesis settings, the project's Tcl stages and checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, review table, integration notes |
+| doc/ | specification, interface, review table, integration notes, release notes |
 | runs/ | run records, layout pictures and report excerpts |
 
 ## Building and testing
@@ -87,17 +95,24 @@ OpenROAD, Yosys with read_slang, Verilator, KLayout, Python 3, rumur (for `make 
 | `make place`, `make final` | the flow to placement, or on through the clock tree and routing to the GDS, into `build/flow/` |
 | `make -j2 signoff` | the layout to GDS, then the project's own checks on it (scan shift, load-capture-unload and coverage, clock gating, four-state reset, SLVT share, withdrawn macro, floorplan, hand-off views), then the whole signoff run, which compares the committed views with those just built; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make handoff`, `make check-handoff`, `make views` | the hand-off views (GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, stand-alone SDC, pin order, scan description) into `build/handoff/` from the final layout, then their check and its bad inputs, then the small views copied into `views/` (doc/integration.rst, Hand-off views) |
+| `make report-groups` | the worst setup and hold path of each group of the design on the final layout, one session a corner, for the run records |
 | `make model` | the Murphi models (outside CI) |
 
 CI runs `.ci/run`, which installs its Debian packages and calls `make ci`.
 
 ## Open items
 
-The list with each check's figure is in `signoff/pending`. The IR drop sat on the two
-fakeregfile_32x46 macros of the pending table, whose Liberty charges 1.345 pJ on every edge of two
-clock pins (5.4 mW each at 1 GHz); their clocks are now gated and each macro has its own M5 grid,
-which is to be measured on the next routed layout. The
-flow does not yet stop on clock-pin slew after the tree and the ECO. `make check-clock-gating` fails: 1,281 flops whose synchronous reset overrides the
-enable are left ungated by synthesis. The ECO's detailed route still passes over the whole design
-(16 minutes an iteration). The gather logic settles in the south band beside the arbiter and the
-request port, which suits its data flow; the ring logic is fenced in the west strip.
+The list with each check's figure is in `signoff/pending`; its rows keep the second run's figures
+until a layout of the new design is signed off.
+
+- Sign-off of the new design: the third run's ECO stage (runs/closure_second.rst) has to finish, and
+  then the final stage, the project's checks, `make views` and the whole signoff run. The IR drop,
+  clock-pin slew and tap reach rows are measured again there.
+- Release 1.0 (doc/release_notes.rst) is not made: it needs one whole `make -j2 signoff` from an
+  empty build folder at the release commit, with its views committed.
+- `make check-clock-gating` fails on 9 flops whose names synthesis lost (three in the ring node, six in
+  the arrival queue), whose reason it cannot give; on the synthesized netlist 86.5% of flops are
+  behind a clock gate (row `clock_gating`).
+- The ECO's detailed route passes over the whole design, and on the third run stopped on pins without
+  access point on untouched registers (SE pins of scan flops), which the stage now retries.
+- Known weaknesses for the chip team are listed in doc/integration.rst (Known weaknesses).
