@@ -73,10 +73,6 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 0 (sign-off drc)
      - 7,421.7
      - 51.66%
-
-Other records: `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks
-<pdn_stacks.rst>`_ (the missing via stacks). ``signoff.csv`` holds the main figures of the whole
-sign-off of route_second, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``.
    * - `closure_first <closure_first.rst>`_
      - b3c5df6
      - global route
@@ -86,3 +82,16 @@ sign-off of route_second, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``
      - not routed
      - not recorded
      - 48.64% placed
+   * - `closure_second <closure_second.rst>`_
+     - 3eb6ce4, 4756ab7
+     - detailed route; ECO stopped on DRT-1231 (retried at 401e3bd)
+     - +10.4 / 0 at global route; -15.3 extracted before the ECO
+     - +14.6 at global route; +3.1 extracted before the ECO
+     - 0
+     - 0 after detailed route
+     - 6,295.1 placed
+     - 48.19% placed
+
+Other records: `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks
+<pdn_stacks.rst>`_ (the missing via stacks). ``signoff.csv`` holds the main figures of the whole
+sign-off of route_second, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``.

@@ -7,8 +7,11 @@ route, where the new clock-slew check found two clock-gate clock pins at 55.5 ps
 that the check allows at global route (see Global route below). The repair was changed (4756ab7)
 and the run went on in the same build folder with ``make -j2 signoff-checks``: synthesis,
 floorplan and placement were not run again, since their inputs were unchanged in content (their
-stamps are hashes of the inputs), and the run restarted at the tree stage. The sign-off run
-followed once the hand-off views of this layout were committed (see Sign-off).
+stamps are hashes of the inputs), and the run restarted at the tree stage. It routed without a
+violation, and its ECO stage stopped on a pin without access point (see ECO below); the ECO was
+changed (401e3bd) and run again in the same folder from the routed database. At the time of this
+record that ECO was still routing, so the final stage, the project's checks and the signoff run of
+this layout have not run.
 
 The changes since the second run to GDS (runs/route_second.rst) are those of
 runs/closure_first.rst (macro clock gates, request skid gates, fixed taps, ring fence, macro clock
@@ -42,7 +45,8 @@ Synthesis, floorplan and placement
      - 48,610 cells, 6,295.1 um² of cells, 48.19% utilization, worst setup +73.2 ps, TNS 0;
        Vt L 43.1%, R 36.2%, SL 20.7% of instances
 
-Floorplan 8 s, power grid 77 s, global placement 283 s.
+Floorplan 8 s, power grid 77 s, global placement 283 s. ``runs/tge_place.png`` is this placement
+(``make flow-image`` on the run's 3_place.odb), by unit.
 
 Clock trees
 -----------
