@@ -75,8 +75,8 @@ set reasons {
     u_ring_node/byte_index u_ring_node/link_out/settle_count u_ring_node/packet u_ring_node/send_valid
     u_ring_node/state u_write_path/u_arbiter/rr_pointer
   }
-  open "register whose name synthesis lost, left ungated with its reason not traced" {
-    u_ring_node/_*_
+  accepted "read-address register of a register array, which memory inference (memory_dff) takes from the register that addresses the array and builds again, unnamed, loaded in every cycle with that register's next value: entry\[next_pointer\] in the arrival queue (6 flops; the synthesis log of the module alone reads 'Extracted addr FF from read port 0 of tge_arrival_queue.entry', and on the synthesized netlist their data inputs read only next_pointer, count, out_pop and rst_n) and packet\[byte_index\] in the ring node (3 flops whose data inputs a SAT proof on the synthesized netlist finds equal to those of byte_index\[0..2\])" {
+    u_write_path/u_arrival/_*_ u_ring_node/_*_
   }
   open "macro clock pin with no clock gate in its wrapper" {
     {* (fakeram_*)} {* (fakeregfile_*)}
