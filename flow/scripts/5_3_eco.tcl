@@ -156,6 +156,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $neighbours cells beside or among the changed ones"
+# The router recomputes pin access in this session. Where a register's old wire ends on a point that
+# is no longer one of its pin's access points, and the pin crosses the edge of a routing window, the
+# router stops with DRT-1231 on a net that the ECO never touched. The third run to GDS stopped so twice,
+# both times on the SE pin of a scan register, so the scan-enable nets are routed again whole.
+set scan_enable_nets 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr scan_enable_nets
+  }
+}
+puts "ECO: $scan_enable_nets scan-enable nets rerouted whole"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -169,43 +186,67 @@ global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_conges
 # the new wiring (DRT-1231; seen on the SE pin of a read-path output register). The nets of each such
 # pin lose their wires too and the route runs again, up to eco_access_retries times. The pins are
 # read from this stage's log, since the error itself carries only its number.
-set log_file $flow_dir/logs/5_3_eco.log
-set eco_access_retries 3
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= $eco_access_retries || ![file exists $log_file]} {
-    error $message
-  }
-  set input [open $log_file]
-  set text [read $input]
-  close $input
-  set cleared 0
-  foreach {line inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
+set eco_access_retries 5
+proc eco_detailed_route {} {
+  global block flow_dir report_dir eco_access_retries
+  set log_file $flow_dir/logs/5_3_eco.log
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= $eco_access_retries || ![file exists $log_file]} {
+      error $message
+    }
+    set input [open $log_file]
+    set text [read $input]
+    close $input
+    set cleared 0
+    set failed_pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
+    # Every pin named so far, with the same pin of every instance of the same master: the pin access
+    # that the router recomputes is shared by a class of instances, not one.
+    foreach {line inst_name pin_name} $failed_pins {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "ECO: DRT-1231 names $inst_name, which is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      foreach other [$block getInsts] {
+        if {[$other getMaster] ne $master} {
+          continue
+        }
+        set net [[$other findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
       }
     }
+    foreach {line inst_name pin_name} $failed_pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "ECO: DRT-1231 names $inst_name, which is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    if {$cleared == 0} {
+      error $message
+    }
+    puts "ECO: detailed route stopped on DRT-1231; $cleared nets of those pins' cells rerouted, attempt [expr {$attempt + 2}]"
   }
-  if {$cleared == 0} {
-    error $message
-  }
-  puts "ECO: detailed route stopped on DRT-1231; $cleared nets of those pins' cells rerouted, attempt [expr {$attempt + 2}]"
 }
+eco_detailed_route
 check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 if {[repair_antennas]} {
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+  eco_detailed_route
 }
 save_stage 5_3_eco.odb
 
