@@ -156,23 +156,48 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $neighbours cells beside or among the changed ones"
-# The router recomputes pin access in this session. Where a register's old wire ends on a point that
-# is no longer one of its pin's access points, and the pin crosses the edge of a routing window, the
-# router stops with DRT-1231 on a net that the ECO never touched. The third run to GDS stopped so twice,
-# both times on the SE pin of a scan register, so the scan-enable nets are routed again whole.
-set scan_enable_nets 0
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-    dict set touched [$net getName] $net
-    incr scan_enable_nets
+# The router computes pin access again in this session. Where an old wire ends on a pin away from
+# the new access points, and the pin crosses the edge of a routing window, the router stops with
+# DRT-1231 on a net that the ECO never touched. Every such stop so far (SE pins of scan registers in
+# the third and fourth runs, then SI pins once the SE nets were routed again) was on a pin that
+# reaches across its cell on M2, so every signal net on a pin with an M2 shape is routed again whole
+# from its guides. Clock pins are left alone: the tree's nets keep their routes.
+set m2_pins {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      continue
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND CLOCK} || [$mterm getName] in {CLK GCLK}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+            dict set m2_pins [$master getName] [$mterm getName] 1
+          }
+        }
+      }
+    }
   }
 }
-puts "ECO: $scan_enable_nets scan-enable nets rerouted whole"
+set m2_nets 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $m2_pins $master]} {
+    continue
+  }
+  foreach pin_name [dict keys [dict get $m2_pins $master]] {
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr m2_nets
+    }
+  }
+}
+puts "ECO: [dict size $m2_pins] masters with signal pins on M2; $m2_nets more nets on those pins rerouted whole"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
