@@ -1,0 +1,102 @@
+Fourth run to GDS: the closure design from an empty build folder to sign-off
+============================================================================
+
+The whole flow ran on an empty build folder of a clean clone, 8 threads, at abc1307 with
+``make -j2 signoff SIGNOFF_FLAGS=--record`` (the machine had been replaced, so nothing of the third
+run's build folder was left). Synthesis through detailed routing ran once at abc1307. The ECO stage
+stopped on pins without access point (below); it was changed twice and run again in the same folder,
+at 4ab0857 and at 52f5668, whose only change to a stage input is ``flow/scripts/5_3_eco.tcl``: the
+stages before it were not run again, since their inputs were unchanged in content (their stamps are
+hashes of the inputs).
+
+Figures through the macros rest on their typical-only views and are estimates.
+
+Synthesis to global route
+-------------------------
+
+Every figure up to global route equals the third run's (runs/closure_second.rst): the stages repeat
+exactly at a fixed thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 17,524.8 um² with the macros, 271 clock gates, 7,320 flops
+   * - placement (ideal clocks, SS)
+     - 48,610 cells, 6,295.1 um² of cells, 48.19% utilization, worst setup +73.2 ps, TNS 0;
+       Vt L 43.1%, R 36.2%, SL 20.7% of instances
+   * - tree
+     - 4,079 hold buffers, setup +17.9 ps, hold +13.3 ps; port registers -39.1 to +31.7 ps of the
+       mean at SS; no clock sink over 60 ps at TT, worst 31.9 ps
+   * - global route (694 s)
+     - no overflow; 351 hold buffers; setup +10.4 ps, hold +14.6 ps; no clock sink over 55 ps at
+       TT, worst 50.8 ps, nothing added by the clock-slew repair
+
+Detailed route
+--------------
+
+``5_2_detail_route``, 8 threads, converged to no violation in 95.9 minutes, peak 24.9 GB::
+
+    [INFO DRT-0199]   Number of violations = 20005.   (iteration 0)
+    3168, 2481, 147, 8, then 0
+    [INFO DRT-0267] cpu time = 11:48:33, elapsed time = 01:35:57, memory = 20779.61 (MB), peak = 24936.62 (MB)
+
+Iteration 0 read 20,005 violations where the third run read 20,091 from the same global route: the
+router does not repeat exactly, so layouts of two runs differ in detail from here on.
+
+ECO on the routed database
+--------------------------
+
+The flow's extraction of the routed design read::
+
+    before the ECO: worst setup -12.0 ps, worst hold 3.7 ps, 0 slew and 0 capacitance violations
+    port registers on core_clk at slow: 1429, mean 433.9 ps, from -41.4 to +27.1 ps of it, 0 beyond 50 ps
+    port registers on core_clk at fast: 1429, mean 256.6 ps, from -27.6 to +17.5 ps of it, 0 beyond 50 ps
+
+Design repair added 14 buffers on 7 slew violations, setup repair swapped the threshold of one cell,
+hold repair added 41 hold buffers, and design repair after it 8 buffers; 252 cells were new, resized
+or moved, 881 cells lay beside them.
+
+At abc1307 the ECO route stopped as the third run's had::
+
+    [ERROR DRT-1231] Pin u_read_front/sh_rd_data\[698\]$_DFF_P_/SE does not have access point
+
+The register is untouched, in the top row of the read path. Its SE pin, like every SE pin of
+SDFHx1, reaches across the cell on M2 (0.211 to 1.229 um of its 1.35 um width); the library's
+other pins with M2 shapes are the D and SI pins of SDFHx1, the clock gates' pins, and a few adders
+and XOR gates. The error comes from ``FlexDRWorker::initNet_term_helper`` in OpenROAD's detailed
+router (read in its source, not traced in this run): a routing window that takes in a pin through
+an existing wire's end needs one of the pin's access points inside the window. The likely cause, by
+that reading, is that the ECO session computes pin access again, and an old wire ends on the wide M2
+pin away from the new access points; a net routed again from its guides reaches the pin through
+its access points instead. So at 4ab0857 the ECO routes every net on an SE pin
+again whole (107 nets, 1,585 nets in all), and after a further DRT-1231 stop routes again the same
+pin of every instance of that master, up to five times. That route passed its first two iterations
+(9,547 and 2,074 violations) and stopped in the third::
+
+    [ERROR DRT-1231] Pin u_gather/u_descriptor/pixel_count\[30\]$_SDFF_PN0_/SI does not have access point
+    [ERROR DRT-1231] Pin u_gather/g_agen\[2\].u_agen/pixel_last_sector\[2\]$_DFF_P_/SI does not have access point
+
+again on untouched registers, on SI pins, which also cross the cell on M2. The run was stopped there,
+before the retry, and at 52f5668 the ECO routes again whole every signal net on a pin with an M2
+shape, clock pins aside: 57 masters (SDFH and SDFL scan registers, the DC clock gates, XOR2x1,
+XNOR2x1, FAx1, NAND3x2, NOR3x2, DFFASRHQNx1 at each threshold), 13,077 nets besides the 1,478 of the
+changed cells and their neighbours.
+
+At 52f5668 the ECO route converged to no violation in 96.9 minutes, peak 26.6 GB, as long as the
+detailed route itself, since a quarter of the nets were routed again from their guides::
+
+    [INFO DRT-0199]   Number of violations = 18774.   (iteration 0)
+    2608, 2088, 50, 7, 3, 3, then 0
+    [INFO DRT-0267] cpu time = 11:41:39, elapsed time = 01:36:54, memory = 24029.41 (MB), peak = 26633.66 (MB)
+
+No antenna violation. The flow's extraction after the ECO read::
+
+    after the ECO: worst setup 3.7 ps, worst hold 9.9 ps, 0 slew and 0 capacitance violations
+    port registers on core_clk at slow: 1429, mean 434.2 ps, from -41.5 to +27.1 ps of it, 0 beyond 50 ps
+    port registers on core_clk at fast: 1429, mean 256.7 ps, from -27.8 to +18.0 ps of it, 0 beyond 50 ps
+
+Keeping the ECO's route local (a pass over the touched windows only) is not done: the rule that
+made it route at all reroutes 14,114 nets.
