@@ -144,6 +144,20 @@ bump's 16 um pad lands on the block's M9 straps of its rail beneath it. ``source
 side on each strap). A coarser bump pitch, or a feed from the edges only, gives more drop than the
 figures in the README, and the chip must check the block again with its own feed.
 
+Workload power
+--------------
+
+Sign-off's power on the workload (``test=workload``, ``func`` at TT, 1 GHz, parasitics of the final
+layout) reads 84.7 mW on the fourth run (runs/closure_third.rst), against 145.1 mW on the second run
+before the macros' clocks were gated. By the Liberty views: the sixteen banks 10.7 mW, the six
+register files 9.4 mW, the 7,320 flops 2.7 mW, the 271 clock gates 0.2 mW and the other cells
+8.6 mW (31.7 mW in all); the other 53.0 mW is the macro power that the limits add for each macro
+(``power.macro_mw``). Every macro figure rests on typical-only views and is an estimate.
+
+Threshold voltages: of the final netlist's instances 32.8% are LVT, 46.1% RVT and 21.1% SLVT (the
+limit is 25% SLVT). Clock gating: 6,330 of 7,320 flops (86.5%) and all 28 macro clock pins sit
+behind a clock gate; each ungated group is named with its reason by ``make check-clock-gating``.
+
 Macro layouts
 -------------
 
@@ -204,9 +218,8 @@ netlist, SPEF and GDS are handed over from the build and never committed.
 Committed views
 ---------------
 
-``views/`` holds the views of the second run to GDS (runs/route_second.rst). The RTL and the flow
-have changed since (runs/closure_first.rst), so these views describe that earlier layout until the
-next routed layout replaces them, and ``rebuilt`` will fail on them until then. The sign-off check
+``views/`` holds the views of the fourth run to GDS (runs/closure_third.rst), copied by
+``make views`` from that run's ``build/handoff/``. The sign-off check
 ``rebuilt`` compares each of them with the view that the current build wrote into
 ``build/handoff/`` (the pairs are listed in ``signoff/tge.toml``): text views must be equal, and
 Liberty figures may differ by 1%. After a change to the layout, run ``make views`` and commit the
@@ -404,8 +417,8 @@ It is a plain text file with one record a line and ``#`` comments. Instance name
      - a scan flop in no chain (none in a good build)
 
 SDFH has only an inverting output, so every stage inverts and a chain of odd length returns its
-input inverted. There are seven chains on ``core_clk`` of 1,021 or 1,022 flops and one on
-``ring_clk`` of 184, all on the rising edge, and 183 clock gates whose test enable is ``scan_en``.
+input inverted. There are seven chains on ``core_clk`` of 1,019 or 1,020 flops and one on
+``ring_clk`` of 184, all on the rising edge, and 271 clock gates whose test enable is ``scan_en``.
 In ``shift`` both clocks run at 100 MHz with ``scan_en`` at 1, so every gate is open and every flop
 takes its scan input. No other input must be held, since every reset is synchronous and reaches
 the flops only through their functional inputs. In ``capture`` the gates follow their functional
@@ -509,11 +522,17 @@ Each of these is known and left as it stands, with its reason:
 * The Murphi model of the bank pipeline is small (two lanes, one bank pair, two rows, three tags):
   larger sizes did not finish in ten minutes (model/README.rst). The testbench covers the full
   size by simulation only.
-* Synthesis names no register for a few flops (three in the ring node and six in the arrival
-  queue), so ``make check-clock-gating`` cannot give them a reason and fails on them; they are
-  listed in ``signoff/pending``.
-* The flow's ECO on the routed database routes the whole design again in detail, about a quarter
-  of an hour an iteration; it changes no result but makes late fixes slow.
+* Nine flops are ungated and loaded in every cycle: the read-address registers that memory
+  inference rebuilds for two register arrays (``entry[next_pointer]`` in the arrival queue, six
+  flops; ``packet[byte_index]`` in the ring node, three), copies of a gated register
+  (``make check-clock-gating`` gives the reason).
+* The flow's ECO on the routed database routes about a quarter of the nets again from their guides
+  (every net on a pin with an M2 shape, the scan registers' D, SI and SE among them), so its route
+  takes as long as the detailed route (96.9 minutes on the fourth run): routing fewer nets again
+  stopped the router on pins without access point. It changes no result but makes late fixes slow.
+* The detailed router does not repeat exactly at a fixed thread count, so a rebuild gives a layout
+  that differs in detail from the one whose views are committed; sign-off's ``rebuilt`` check
+  allows Liberty figures 1%.
 
 Figures
 =======

@@ -59,3 +59,15 @@ Hand-off
 Flow
   * ``make signoff`` runs every one of the project's checks, then the signoff command even when a
     check failed, and fails afterwards if any did.
+  * The ECO on the routed database routes again from its guides every signal net on a pin with an
+    M2 shape, besides the nets of the changed cells and their neighbours, and after a stop on a pin
+    without access point (DRT-1231) routes again that pin of every instance of its master. Cause:
+    the third and fourth runs' ECO routes stopped on SE and then SI pins of untouched scan
+    registers (runs/closure_third.rst).
+  * The clock-gating check names the nine flops that memory inference rebuilds as read-address
+    registers, with their reason.
+
+Figures of the fourth run to GDS (runs/closure_third.rst): setup +3.7 ps at SS, hold +9.9 ps at FF,
+IR drop 1.99% VDD and 1.84% VSS (second run 5.51% and 4.86%), clock-pin slew 36.3 ps at TT (102.8),
+taps within 12.42 um (37.26), workload power 84.7 mW (145.1), all estimates where they pass through
+the macros.

@@ -100,3 +100,51 @@ No antenna violation. The flow's extraction after the ECO read::
 
 Keeping the ECO's route local (a pass over the touched windows only) is not done: the rule that
 made it route at all reroutes 14,114 nets.
+
+Final stage and the project's checks
+------------------------------------
+
+Fill, final database, SPEF, netlist and GDS at 52f5668. The final report: 47,948 standard cells,
+6,880.9 um² of cells, utilization 49.70% (cells, taps and macros over the core); Vt L 32.8%,
+R 46.1%, SL 21.1% of instances; worst setup +3.7 ps and hold +9.9 ps by the flow's extraction.
+Clock-pin slew after the ECO (report only): no sink over 60 ps at TT, worst 52.3 ps.
+
+The project's checks in the run's ``make signoff-checks``: scan chains of 1,019 to 1,020 flops on
+``core_clk`` and 184 on ``ring_clk``, every flop on a chain; load-capture-unload with 64 random
+patterns, 468,480 unload bits compared, 0 mismatches (and the broken capture path fails); clock
+gating 6,330 of 7,320 flops (86.5%) and 28 of 28 macro clock pins behind a gate, every ungated
+group with an accepted reason; SLVT 21.1%; the hand-off views and their bad inputs.
+
+Sign-off groups on the final layout
+-----------------------------------
+
+``signoff run signoff/tge.toml --only placement,power,ir,slack,clocks,electrical,routing`` on the
+final layout (its own output folder), run beside the project's checks. Each of these groups passed
+every item but the pending rows of the second run, which had nothing left to fail
+("nothing fails under the pending row ...: remove the row"); the rows were then removed (1bc1f11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - 36 of 36 items; setup +3.7 ps at SS, +142.8 ps at TT, +191.2 ps at FF (func; the worst SS
+       path from a pixel sequencer's ``walking`` register); hold +9.9 ps at FF, +20.3 ps at TT,
+       +33.1 ps at SS; shift mode setup +463.4 ps at SS, hold as in func
+   * - clocks
+     - 16 of 16 items and the pending row; clock-pin slew at TT 36.3 ps, 0 of 7,320 pins over 60 ps
+       (second run 102.8 ps on 20 pins); port registers within 41.5 ps of the mean at SS (0 of
+       1,426 over 50 ps), 32.7 ps at TT, 27.8 ps at FF
+   * - ir
+     - VDD 1.99% (13.9 mV), VSS 1.84% (12.9 mV), the worst nodes at a hold buffer beside the second
+       staging register file (179.4, 26.7-29.7 um); second run 5.51% and 4.86% on the pending-table
+       register files; at the 78 feed points per rail of ``power.sources``. Estimate.
+   * - power
+     - 84.7 mW on ``test=workload`` at TT (second run 145.1 mW); by Liberty the banks 10.7 mW, the
+       register files 9.4 mW, flops 2.7 mW, clock gates 0.2 mW, other cells 8.6 mW, and 53.0 mW of
+       the limits' macro power. Estimate.
+   * - placement
+     - legal, every cell within 12.42 um of a tap (second run 37.26 um, 45 cells beyond 30 um)
+   * - electrical, routing
+     - 13 of 13 and 6 of 6 items

@@ -10,62 +10,54 @@ build fails on any instance of it).
 
 ![routed tge](runs/tge_route.png)
 
-The routed layout of the second run to GDS (runs/route_second.rst), from its GDS: the 22 macros are
+The routed layout of the fourth run to GDS (runs/closure_third.rst), from its GDS: the 22 macros are
 the dark blocks, with the sixteen banks in two rows across the middle, the read path's north band
 above them, and the write path, its six register files and the generators in the south band. `runs/tge_place.png` shows the placement by unit.
 
-**Status: not signed off.** The RTL is frozen (runs/rtl_freeze.rst) with the outline 235.494 x
-168.210 um. The second run to GDS (runs/route_second.rst) rebuilt everything from an empty build
-folder, with the routed-database ECO as a flow stage. Its whole `make -j2 signoff` meets setup and
-hold in both modes at SS, TT and FF, DRC, LVS, slew and capacitance, port skew, power, scan and the
-project's own checks, and misses three limits, each in `signoff/pending`: IR drop (5.51% on VDD,
-4.86% on VSS, on the two pending-table register files, against 3%), clock-pin slew at TT (102.8 ps
-on 20 pins, against 60 ps) and tap reach (45 cells beyond 30 um).
+**Status: sign-off items met on the fourth run; release 1.0 not made.** The RTL is frozen
+(runs/rtl_freeze.rst) with the outline 235.494 x 168.210 um; it changed after freeze for the IR and
+setup misses of the second run (runs/closure_first.rst: a clock gate on every macro port, registered
+gate enables in the request skid). The fourth run to GDS (runs/closure_third.rst) built the closure
+design from an empty build folder: synthesis through detailed routing at abc1307, the ECO stage and
+everything after it at 52f5668 (the ECO's route stopped on pins without access point and was
+changed twice; no earlier stage's inputs changed). On its final layout the signoff groups placement,
+power, ir, slack, clocks, electrical and routing pass with no pending row (`signoff run --only`, the
+table below), and the project's own checks pass; the whole `make -j2 signoff` verdict of that
+layout is in runs/closure_third.rst, Sign-off. `signoff/pending` is empty.
 
-Since then the RTL has changed after freeze for those misses (runs/closure_first.rst): every macro
-clock port has its own clock gate, the request skid's gates take registered enables, and the
-descriptor's dead count is gone. The flow fixes the taps, fences the ring logic beside its pins,
-sizes the macro clock gates for their pins, stitches the scan chains again after the clock tree,
-gives every macro M5 straps of its own, builds the tree with small clusters and buffered far
-registers, reads clock-pin slew at TT after the tree and at global route (and stops the run on a
-sink over the limit), and synthesis gates the registers whose reset overrides their enable.
-
-The third run to GDS (runs/closure_second.rst) took that design from an empty build folder through
-detailed routing with no router violation: placement +73.2 ps at SS, tree stage 4,079 hold
-buffers (second run 8,898), global route +10.4 ps setup and +14.6 ps hold with no overflow and no
-clock sink over 55 ps at TT, detailed route clean in 98 minutes. Its ECO on the routed database
-stopped twice on pins without access point (DRT-1231) on registers it had not touched; the stage now
-reroutes the nets of the cells beside its changes and retries after such a stop, and that run was
-still routing when this status was written. No layout of the new design has been signed off yet, so
-the table below is still the second run's, and `signoff/pending` keeps its figures.
+Release 1.0 (doc/release_notes.rst) needs one whole `make -j2 signoff` from an empty build folder at
+the release commit, whose committed views (`views/`, from this run) the rebuilt check compares with
+those just built; that run has not been made.
 
 ## Targets and results
 
-Figures come from the whole `make -j2 signoff` of the second run to GDS (runs/route_second.rst,
-build/flow/6_final.*) unless the row names another run; those through the macros rest on typical-only
-SRAM views and are estimates.
+Figures come from the fourth run to GDS (runs/closure_third.rst, build/flow/6_final.*): `signoff run
+--only placement,power,ir,slack,clocks,electrical,routing` on its final layout at 1bc1f11 (run
+"quick"), the flow's final report, and the project's checks in its `make signoff`, unless the row
+names another run. Figures through the macros rest on typical-only SRAM views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, every mode and corner | 1.0 GHz, slack >= 0 | +3.2 ps at SS (func), +114 ps at TT, +166 ps at FF | signoff slack, route_second |
-| hold, every mode and corner | slack >= 0 | +3.8 ps at FF, +10.0 ps at TT, +20.6 ps at SS | signoff slack, route_second |
+| core_clk setup, every mode and corner | 1.0 GHz, slack >= 0 | +3.7 ps at SS (func), +142.8 ps at TT, +191.2 ps at FF | signoff slack, closure_third |
+| hold, every mode and corner | slack >= 0 | +9.9 ps at FF, +20.3 ps at TT, +33.1 ps at SS | signoff slack, closure_third |
 | sustained gather | >= 32 B/cycle | 32.00 | signoff bench, test=workload |
 | conflict-free reads | >= 128 B/cycle | 128.00 | signoff bench, test=workload |
 | read latency without conflicts | <= 4 cycles | 4 | signoff bench, test=workload |
 | gather at a fabric latency of 100 cycles | 64/(L+9) sectors a cycle, no hang | 18.62 B/cycle (18.79 expected) | signoff bench, test=fabric_stress |
-| instances | about 48,000 (ceiling 96,000) | 43,405 cells at synthesis, 56,291 placed (no taps or fill) | signoff size and placement, route_second |
+| instances | about 48,000 (ceiling 96,000) | 48,610 placed (no taps or fill), 47,948 in the final report | flow reports, closure_third |
 | outline | 48% at 1.4:1, frozen at RTL freeze | 235.494 x 168.210 um, 39,612.4 um² | runs/rtl_freeze.rst |
-| utilization | 48% at the floorplan | 48.00% sized, 51.66% routed (cells, taps and macros) | signoff placement, route_second |
-| SLVT share | <= 25% of instances | 18.1% | flow/check_vt.py, route_second |
-| port registers | within 50 ps of the mean clock arrival | 49.4 ps | signoff clocks, route_second |
-| clock-pin slew at TT | <= 60 ps | 102.8 ps on 20 of 7,336 pins | signoff clocks, route_second |
-| power on the workload | recorded | 145.1 mW (131.6 mW in the macros, limits' macro power included) | signoff power, route_second |
-| static IR drop | <= 3% per rail | 5.51% VDD, 4.86% VSS, on the pending-table register files | signoff ir, route_second |
-| taps | every cell within 30 um of a tap | 45 cells beyond, worst 37.26 um | signoff placement, route_second |
-| DRC | no rule beyond a stock block's | 0 (the deck on 82 of 408 windows) | signoff drc, route_second |
-| LVS | clean | clean (metal and vias traced to the cells' pins) | signoff lvs, route_second |
-| router violations | 0 | 0 | signoff routing, route_second |
-| scan chains | 8, every chain shifts | 7 x 1,021-1,022 + 184 flops, all shift | tests/scan/run.sh, route_second |
+| utilization | 48% at the floorplan | 47.34% at the floorplan, 49.70% final (cells, taps and macros) | flow reports, closure_third |
+| SLVT share | <= 25% of instances | 21.1% | flow/check_vt.py, closure_third |
+| port registers | within 50 ps of the mean clock arrival | 41.5 ps at SS (0 of 1,426 over) | signoff clocks, closure_third |
+| clock-pin slew at TT | <= 60 ps | 36.3 ps, 0 of 7,320 pins over | signoff clocks, closure_third |
+| power on the workload | recorded | 84.7 mW at TT (second run 145.1 mW before the macro clock gates) | signoff power, closure_third |
+| static IR drop | <= 3% per rail | 1.99% VDD, 1.84% VSS (second run 5.51% / 4.86%) | signoff ir, closure_third |
+| taps | every cell within 30 um of a tap | worst 12.42 um | signoff placement, closure_third |
+| DRC | no rule beyond a stock block's | see runs/closure_third.rst, Sign-off | signoff drc |
+| LVS | clean | see runs/closure_third.rst, Sign-off | signoff lvs |
+| router violations | 0 | 0 (detailed route and ECO route) | flow logs and signoff routing, closure_third |
+| clock gating | throughout | 6,330 of 7,320 flops (86.5%), 28 of 28 macro clock pins; every ungated group has its reason | make check-clock-gating, closure_third |
+| scan chains | 8, every chain shifts | 7 x 1,019-1,020 + 184 flops; shift, and load-capture-unload (64 patterns, 0 mismatches) | tests/scan, closure_third |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at route_second; 30 of 30 on the current RTL once test=core_reset checks that all 64 tags return after the resets (29 of 30 before) | signoff mutants |
 | coverage | 90% of lines and branches | 99.80% lines, 99.76% branches (also at 2eef486) | signoff coverage |
 
@@ -102,17 +94,16 @@ CI runs `.ci/run`, which installs its Debian packages and calls `make ci`.
 
 ## Open items
 
-The list with each check's figure is in `signoff/pending`; its rows keep the second run's figures
-until a layout of the new design is signed off.
+`signoff/pending` is empty.
 
-- Sign-off of the new design: the third run's ECO stage (runs/closure_second.rst) has to finish, and
-  then the final stage, the project's checks, `make views` and the whole signoff run. The IR drop,
-  clock-pin slew and tap reach rows are measured again there.
-- Release 1.0 (doc/release_notes.rst) is not made: it needs one whole `make -j2 signoff` from an
-  empty build folder at the release commit, with its views committed.
-- `make check-clock-gating` fails on 9 flops whose names synthesis lost (three in the ring node, six in
-  the arrival queue), whose reason it cannot give; on the synthesized netlist 86.5% of flops are
-  behind a clock gate (row `clock_gating`).
-- The ECO's detailed route passes over the whole design, and on the third run stopped on pins without
-  access point on untouched registers (SE pins of scan flops), which the stage now retries.
+- Release 1.0 is not made: one whole `make -j2 signoff` from an empty build folder at the release
+  commit, CI on that commit, `make check-handoff` on that layout and `signoff run --release`.
+- The fourth run's figures come from a build that ran to detailed route at abc1307 and went on at
+  52f5668; its whole verdict is in runs/closure_third.rst.
+- The ECO routes again from their guides every signal net on a pin with an M2 shape (14,114 nets in
+  all), and its route takes as long as the detailed route (96.9 minutes): with fewer nets the
+  router stopped on pins without access point (DRT-1231) on registers it had not touched.
+- The detailed router does not repeat exactly at a fixed thread count (20,005 violations after
+  its first iteration against 20,091 in the third run, from the same global route), so two runs
+  give layouts that differ in detail; the rebuilt check allows Liberty figures 1%.
 - Known weaknesses for the chip team are listed in doc/integration.rst (Known weaknesses).
