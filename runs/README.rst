@@ -92,15 +92,15 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 6,295.1 placed
      - 48.19% placed
    * - `closure_third <closure_third.rst>`_
-     - abc1307 (to detailed route), 52f5668 (ECO onward)
-     - routed, ECO, filled, GDS; signoff groups in record
-     - +3.7 / 0 (flow extraction after the ECO, SS)
-     - +9.9 (flow extraction after the ECO)
+     - abc1307 (to detailed route), 52f5668 (ECO onward), d6f54c3 (signoff run)
+     - routed, ECO, filled, GDS, whole sign-off: SIGNOFF PASS
+     - +3.7 / 0 (sign-off, SS)
+     - +9.9 (sign-off, FF)
      - 0
-     - 0 after the ECO route
+     - 0 (sign-off drc)
      - 6,880.9
      - 49.70%
 
 Other records: `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks
 <pdn_stacks.rst>`_ (the missing via stacks). ``signoff.csv`` holds the main figures of the whole
-sign-off of route_second, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``.
+sign-off of closure_third, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``.

@@ -148,3 +148,24 @@ every item but the pending rows of the second run, which had nothing left to fai
      - legal, every cell within 12.42 um of a tap (second run 37.26 um, 45 cells beyond 30 um)
    * - electrical, routing
      - 13 of 13 and 6 of 6 items
+
+Whole sign-off
+--------------
+
+The run's own ``make signoff`` at 52f5668 went on after the project's checks
+(``signoff-checks: all passed``) into ``make signoff-run SIGNOFF_FLAGS=--record``. Before that
+sub-make started, the clone was brought to d6f54c3, which adds only the pending list emptied
+(1bc1f11), this record and the views of this run's ``build/handoff/`` copied to ``views/``; no stage
+input changed. The signoff run on the final layout::
+
+    SIGNOFF PASS tge: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` is not applicable in a clone outside the project's own folder (no locked files beside it
+to compare); ``record`` wrote ``runs/signoff.csv`` (19 figures) and so compared nothing. DRC: the
+deck's 258 rules found nothing, and the GDS holds every wire, via, pin and cell of the database;
+LVS: 7 of 7 items, no short, every one of the 1,461 ports labelled on its pin; rebuilt: 11 of 11
+views equal to those just built; mutants 30 of 30 and 20 of 20 in control logic; gate-level
+simulation 24 of 24 on the synthesized and final netlists from three random starts and all ones.
+
+This verdict is of a build that was continued across commits (abc1307 to the ECO, 52f5668 from it,
+d6f54c3 for the sign-off run); release 1.0 needs the whole run at one commit.

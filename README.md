@@ -14,16 +14,16 @@ The routed layout of the fourth run to GDS (runs/closure_third.rst), from its GD
 the dark blocks, with the sixteen banks in two rows across the middle, the read path's north band
 above them, and the write path, its six register files and the generators in the south band. `runs/tge_place.png` shows the placement by unit.
 
-**Status: sign-off items met on the fourth run; release 1.0 not made.** The RTL is frozen
+**Status: SIGNOFF PASS on the fourth run to GDS; release 1.0 not made.** The RTL is frozen
 (runs/rtl_freeze.rst) with the outline 235.494 x 168.210 um; it changed after freeze for the IR and
 setup misses of the second run (runs/closure_first.rst: a clock gate on every macro port, registered
 gate enables in the request skid). The fourth run to GDS (runs/closure_third.rst) built the closure
 design from an empty build folder: synthesis through detailed routing at abc1307, the ECO stage and
 everything after it at 52f5668 (the ECO's route stopped on pins without access point and was
-changed twice; no earlier stage's inputs changed). On its final layout the signoff groups placement,
-power, ir, slack, clocks, electrical and routing pass with no pending row (`signoff run --only`, the
-table below), and the project's own checks pass; the whole `make -j2 signoff` verdict of that
-layout is in runs/closure_third.rst, Sign-off. `signoff/pending` is empty.
+changed twice; no earlier stage's inputs changed), its signoff run at d6f54c3 with this run's views
+committed. Its `make -j2 signoff SIGNOFF_FLAGS=--record` passed the project's own checks and ended
+`SIGNOFF PASS tge: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`
+(runs/closure_third.rst, Whole sign-off; runs/signoff.csv). `signoff/pending` is empty.
 
 Release 1.0 (doc/release_notes.rst) needs one whole `make -j2 signoff` from an empty build folder at
 the release commit, whose committed views (`views/`, from this run) the rebuilt check compares with
@@ -53,8 +53,8 @@ names another run. Figures through the macros rest on typical-only SRAM views an
 | power on the workload | recorded | 84.7 mW at TT (second run 145.1 mW before the macro clock gates) | signoff power, closure_third |
 | static IR drop | <= 3% per rail | 1.99% VDD, 1.84% VSS (second run 5.51% / 4.86%) | signoff ir, closure_third |
 | taps | every cell within 30 um of a tap | worst 12.42 um | signoff placement, closure_third |
-| DRC | no rule beyond a stock block's | see runs/closure_third.rst, Sign-off | signoff drc |
-| LVS | clean | see runs/closure_third.rst, Sign-off | signoff lvs |
+| DRC | no rule beyond a stock block's | 0 (258 rules of the deck) | signoff drc, closure_third |
+| LVS | clean | clean (no short, 1,461 ports on their pins) | signoff lvs, closure_third |
 | router violations | 0 | 0 (detailed route and ECO route) | flow logs and signoff routing, closure_third |
 | clock gating | throughout | 6,330 of 7,320 flops (86.5%), 28 of 28 macro clock pins; every ungated group has its reason | make check-clock-gating, closure_third |
 | scan chains | 8, every chain shifts | 7 x 1,019-1,020 + 184 flops; shift, and load-capture-unload (64 patterns, 0 mismatches) | tests/scan, closure_third |
@@ -98,8 +98,12 @@ CI runs `.ci/run`, which installs its Debian packages and calls `make ci`.
 
 - Release 1.0 is not made: one whole `make -j2 signoff` from an empty build folder at the release
   commit, CI on that commit, `make check-handoff` on that layout and `signoff run --release`.
-- The fourth run's figures come from a build that ran to detailed route at abc1307 and went on at
-  52f5668; its whole verdict is in runs/closure_third.rst.
+- The fourth run's SIGNOFF PASS comes from a build that ran to detailed route at abc1307, went on at
+  52f5668 and signed off at d6f54c3, not from one whole run at one commit.
+- The hand-off SDCs and scan description are text views that `rebuilt` requires equal; the SDC
+  budgets follow the final layout's clock latency, so a rebuild whose detailed route differs may
+  change them.
+- `make report-groups` (worst path of each group on the final layout) was not run on the fourth run.
 - The ECO routes again from their guides every signal net on a pin with an M2 shape (14,114 nets in
   all), and its route takes as long as the detailed route (96.9 minutes): with fewer nets the
   router stopped on pins without access point (DRT-1231) on registers it had not touched.
