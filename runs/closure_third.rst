@@ -169,3 +169,39 @@ simulation 24 of 24 on the synthesized and final netlists from three random star
 
 This verdict is of a build that was continued across commits (abc1307 to the ECO, 52f5668 from it,
 d6f54c3 for the sign-off run); release 1.0 needs the whole run at one commit.
+
+Worst paths by group
+--------------------
+
+``make report-groups`` on the final layout (6_final.odb with its SPEF, func, one corner a session,
+the flow's own session and not sign-off's: its whole-design setup reads +29.4 ps at SS where
+sign-off reads +3.7 ps, so these figures rank the groups and do not sign them off). Setup at SS and
+hold at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup SS
+     - hold FF
+     - worst setup path
+   * - read path (banks, unswizzle, sh_rd_data)
+     - +215.3
+     - +16.0
+     - write scheduler row to a bank's address
+   * - fabric request and return
+     - +29.4
+     - +13.3
+     - ``fab_req_ready`` to the skid's head address (data pin, not a gate enable)
+   * - generators and stride loop
+     - +46.9
+     - +10.2
+     - pixel sequencer ``walking`` to ``advance``
+   * - pending table, staging and write scheduler
+     - +120.9
+     - +10.0
+     - write scheduler pair to a pending-table read address
+   * - ring node, register bridge and crossings
+     - +440.5
+     - +22.1
+     - ``fab_rst_n`` to its reset synchronizer
