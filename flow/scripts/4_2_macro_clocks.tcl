@@ -32,10 +32,21 @@ if {[dict size $macros] != 22} {
   error "macro clocks: [dict size $macros] macros with open clock gates, not 22"
 }
 
+# instances without repeats, in the order of their names
+# A Tcl handle of an instance spells its memory address, so a list sorted by handles comes out in
+# another order from run to run; names keep the order, and with it the layout, the same.
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # A macro clock pin is 25 fF, on which the wrapper's ICGx1 gives 384 ps of slew at SS; the
 # largest gate gives 55 ps.
 set gate_master [[ord::get_db] findMaster $macro_clock_gate]
-foreach gate [lsort -unique [concat {*}[dict values $gates]]] {
+foreach gate [by_name [concat {*}[dict values $gates]]] {
   $gate swapMaster $gate_master
 }
 
@@ -138,7 +149,7 @@ dict for {inst iterms} $macros {
   # gates beside the macro's clock pin and the buffer beyond them, on the channel side;
   # legalized below
   set pin_side [expr {$pin_x < [[$inst getBBox] xMin] + [[$inst getBBox] getDX] / 2 ? -1 : 1}]
-  foreach gate [lsort -unique [dict get $gates $inst]] {
+  foreach gate [by_name [dict get $gates $inst]] {
     [$gate findITerm CLK] connect $buffered
     $gate setLocation [expr {$pin_x + $pin_side * round(1.5 * $dbu)}] $pin_y
     $gate setPlacementStatus PLACED
