@@ -23,12 +23,12 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/scripts/synth.tcl flow/scrip
 FLOW_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/scripts/2_1_scan.tcl flow/scripts/2_2_floorplan.tcl \
   flow/scripts/2_3_pdn.tcl flow/pins/tge.pins flow/constraints/tge_func.sdc
 FLOW_PLACE_INPUTS = $(FLOW_COMMON) flow/scripts/3_1_global_place.tcl flow/scripts/3_2_scan_chains.tcl \
-  flow/scripts/3_3_repair_design.tcl flow/scripts/3_4_repair_timing.tcl flow/scripts/report.tcl \
+  flow/scripts/3_3_repair_design.tcl flow/scripts/3_4_repair_timing.tcl flow/scripts/mirror.tcl flow/scripts/report.tcl \
   flow/constraints/tge_func.sdc
 FLOW_ROUTE_COMMON = $(FLOW_COMMON) flow/settings_route.tcl flow/constraints/tge_func.sdc
 FLOW_CTS_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/4_1_clock_tree.tcl flow/scripts/4_2_macro_clocks.tcl \
   flow/scripts/4_3_repair_timing.tcl flow/scripts/port_registers.tcl flow/scripts/scan_reorder.tcl \
-  flow/scripts/clock_slew.tcl
+  flow/scripts/clock_slew.tcl flow/scripts/mirror.tcl
 FLOW_GRT_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_1_global_route.tcl flow/scripts/clock_slew.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_2_detail_route.tcl
 FLOW_ECO_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_3_eco_extract.tcl flow/scripts/5_3_eco.tcl flow/scripts/port_registers.tcl \

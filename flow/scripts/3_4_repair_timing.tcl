@@ -7,7 +7,8 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 detailed_placement
-optimize_mirroring
+source $root/flow/scripts/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 save_stage 3_place.odb

@@ -24,7 +24,8 @@ report_tns -max
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-optimize_mirroring
+source $root/flow/scripts/mirror.tcl
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 
