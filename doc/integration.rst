@@ -530,9 +530,12 @@ Each of these is known and left as it stands, with its reason:
   (every net on a pin with an M2 shape, the scan registers' D, SI and SE among them), so its route
   takes as long as the detailed route (96.9 minutes on the fourth run): routing fewer nets again
   stopped the router on pins without access point. It changes no result but makes late fixes slow.
-* The detailed router does not repeat exactly at a fixed thread count, so a rebuild gives a layout
-  that differs in detail from the one whose views are committed; sign-off's ``rebuilt`` check
-  allows Liberty figures 1%.
+* The committed views equal a rebuild's only if the rebuild repeats the layout, since the LEF keeps
+  the real wires outside the core and the SDCs carry the routed clock latency. Two causes of runs
+  that parted (the tree stage's order of the macros' clock gates, the placer's mirroring) are
+  fixed, and the stages through global route, and the detailed route from one global route, were
+  seen to repeat at 8 threads (runs/repeatability.rst). The ECO stage was not run twice, and no
+  other thread count was tried: rebuild with ``FLOW_THREADS=8``, the default.
 
 Figures
 =======

@@ -66,6 +66,11 @@ Flow
     registers (runs/closure_third.rst).
   * The clock-gating check names the nine flops that memory inference rebuilds as read-address
     registers, with their reason.
+  * The tree stage hangs each macro's clock gates on its buffer in the order of their names, and
+    the flow's own cell mirroring (``flow/scripts/mirror.tcl``) replaces the placer's
+    ``optimize_mirroring`` after placement and after the tree. Cause: two runs of the same inputs
+    parted in detail, one at the gates' order (which followed memory addresses) and one at a single
+    mirrored cell, so that a rebuild could not repeat the committed views (runs/repeatability.rst).
 
 Figures of the fourth run to GDS (runs/closure_third.rst): setup +3.7 ps at SS, hold +9.9 ps at FF,
 IR drop 1.99% VDD and 1.84% VSS (second run 5.51% and 4.86%), clock-pin slew 36.3 ps at TT (102.8),

@@ -14,8 +14,8 @@ Figures through the macros rest on their typical-only views and are estimates.
 Synthesis to global route
 -------------------------
 
-Every figure up to global route equals the third run's (runs/closure_second.rst): the stages repeat
-exactly at a fixed thread count.
+Every figure up to global route equals the third run's (runs/closure_second.rst); the layouts were
+not compared cell for cell, and the tree stage did not repeat exactly (runs/repeatability.rst).
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +43,10 @@ Detailed route
     3168, 2481, 147, 8, then 0
     [INFO DRT-0267] cpu time = 11:48:33, elapsed time = 01:35:57, memory = 20779.61 (MB), peak = 24936.62 (MB)
 
-Iteration 0 read 20,005 violations where the third run read 20,091 from the same global route: the
-router does not repeat exactly, so layouts of two runs differ in detail from here on.
+Iteration 0 read 20,005 violations where the third run read 20,091 after a global route with the
+same figures. The router itself repeats from one global route; the two runs had parted before it,
+in the order in which the tree stage hung the macros' clock gates and in the placer's mirroring,
+which the figures do not show (runs/repeatability.rst).
 
 ECO on the routed database
 --------------------------

@@ -1,0 +1,92 @@
+Repeatability of the flow: why two runs gave different layouts, and the two fixes
+================================================================================
+
+Sign-off's rebuilt check compares the committed views with those that a run builds, the LEF, pin
+order, scan description and hand-off SDCs exactly and Liberty figures within 1% or 0.5 ps. The LEF
+keeps the real wires in the margin outside the core, and the SDCs' clock latencies come from the
+routed layout, so a rebuild passes only if it repeats the layout. The records so far said that the
+detailed router does not repeat at a fixed thread count (runs/closure_third.rst: 20,005 violations
+after its first iteration, against 20,091 in the third run). The sessions below looked for the
+cause. All ran at 8 threads, on the databases of the fourth run to GDS (build of commit abc1307 and
+52f5668) unless stated.
+
+Detailed route repeats
+----------------------
+
+``5_2_detail_route.tcl`` was run again on the fourth run's own ``5_1_grt.odb``, in another build
+folder, alongside another flow run. Its first iteration matched the fourth run's at every progress
+line and in its wire-length table, and was stopped in the second iteration::
+
+    Completing 30% with 4258 violations.      (both)
+    Completing 60% with 8480 violations.      (both)
+    Completing 80% with 11582 violations.     (both)
+    Completing 100% with 14889 violations.    (both)
+    [INFO DRT-0199]   Number of violations = 20005.   (both)
+
+So the router repeats from one global route, and the difference lay before it.
+
+Where the runs part
+-------------------
+
+A clean clone at 14819fa (the fourth run's stage inputs unchanged in content) in another folder
+repeated every log of the fourth run up to the tree stage; the databases differ in bytes, since the
+netlist's source attributes spell the checkout folder, but the placed-and-clocked DEF after
+``4_1_clock_tree`` was identical to the fourth run's. After ``4_3_repair_timing`` the placer's
+``optimize_mirroring`` had mirrored 17,322 instances where the fourth run had mirrored 17,321, and
+global route then counted 330,858 pin vias against 330,916. A second clean clone in the fourth
+run's own folder gave databases identical in bytes to the fourth run's through
+``4_1_clock_tree.odb``, and a different ``4_2_macro_clocks.odb`` from the same input, with an
+identical log.
+
+Two causes
+----------
+
+``4_2_macro_clocks.tcl`` sorted each macro's clock gates with ``lsort -unique`` on their Tcl
+handles, which spell memory addresses, and hung them on the macro's buffer in that order. From the
+same ``4_1_clock_tree.odb``, five sessions of the old script gave four different databases (the
+fourth run's, the clean clone's, two test sessions alike, one of them without address
+randomization, and one in a padded environment). The script now orders the gates by name
+(c225ed9); four sessions of it, two side by side, one under ``setarch -R`` and one in a padded
+environment with a longer folder name, gave one database.
+
+From that one database, two sessions of ``4_3_repair_timing.tcl`` still differed, in one cell: the
+DEFs differ only in ``u_write_path/u_tracker/_2758_`` (OA21x2), placed S in one and FS in the
+other (17,323 and 17,322 mirrored). The placer's mirroring visits nets of equal wire length in the
+order of a table keyed by memory address, and keeps a mirror that leaves the length unchanged, so
+that order decides. ``flow/scripts/mirror.tcl`` (115443e) replaces it after placement and after
+the tree: nets by half-perimeter of their pin centres, longest first, equal ones in database order,
+each movable cell with a pin on the edge of its net's box tried once, mirrored about its vertical
+axis and kept unless its nets grow. Two sessions after the tree, one in a padded environment, gave
+one database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, from one database
+     - placer's optimize_mirroring
+     - mirror.tcl
+   * - cells mirrored
+     - 17,322 or 17,323
+     - 17,298 of 45,866 candidates, both sessions
+   * - wire length
+     - 438,565.9 to 433,671.0 um (-1.1%, the placer's measure)
+     - 438,386.2 to 433,899.8 um (-1.0%, pin centres)
+   * - worst setup / hold after repair (SS / FF)
+     - +17.87 / +13.31 ps
+     - +18.06 / +13.31 ps
+
+Global route
+------------
+
+The fifth run to GDS (115443e, runs/closure_fourth.rst) was followed by a second session of
+``5_1_global_route.tcl`` and its clock-slew repair from that run's ``4_cts.odb``, in another build
+folder, beside the run's own detailed route. The logs are equal line for line (timings aside), and
+the saved ``5_1_grt.odb`` is identical in bytes to the run's (md5 34732619).
+
+What remains
+------------
+
+- The ECO stage (repair, incremental placement, detailed route) was not run twice; its router is
+  the same as the detailed route's, which repeated.
+- Databases differ in bytes between checkout folders (source attributes), and only their layouts
+  were compared (DEF after the tree).
