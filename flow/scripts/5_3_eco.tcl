@@ -56,6 +56,31 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $report_dir/5_3_eco_hold_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_eco_electrical_before.rpt
+
+# load pins over the slew limit in the extraction
+# repair_design judges a net by its own wire estimate, and a routed net that is slower than that
+# estimate keeps its slew violations (the fifth run: 22 load pins of one 68-pin net in an address
+# generator, 344 ps at FF against 320, untouched by two rounds of repair_design). Such pins are read
+# here from the extracted timing and get a buffer of their own after the repair.
+proc slow_load_pins {report} {
+  set input [open $report]
+  set pins {}
+  set section ""
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+      continue
+    }
+    if {$section eq "slew" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $input
+  return $pins
+}
+set slow_pins [slow_load_pins $report_dir/5_3_eco_electrical_before.rpt]
+if {[llength $slow_pins] != $slew} {
+  error "ECO: [llength $slow_pins] slew violators read from the report, $slew counted by the timer"
+}
 set early 0
 foreach corner $corners {
   report_port_register_spread core_clk $corner $port_register_limit
@@ -96,6 +121,55 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 # Hold buffers leave slow edges behind them, as at global route.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+# Load pins still over the slew limit, by their net: the net's driver keeps its other loads, and a
+# buffer at the centre of the slow ones drives them. Pins that the repair moved to a net of its own
+# are left to it, as are nets driven by a port.
+set split_buffer BUFx6f_ASAP7_75t_L
+set slow_by_net {}
+foreach pin_name $slow_pins {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  dict lappend slow_by_net [get_full_name $net] $pin_name
+}
+set split 0
+dict for {net_name pin_names} $slow_by_net {
+  set net [get_nets $net_name]
+  set still {}
+  foreach pin_name $pin_names {
+    if {[get_full_name [get_nets -of_objects [get_pins $pin_name]]] eq $net_name} {
+      lappend still $pin_name
+    }
+  }
+  if {[llength $still] == 0 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin_name $still {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL"} {
+      error "ECO: no pin $pin_name in the database"
+    }
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $dbu}]
+  incr split
+  insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $still] -location [list $x $y] \
+    -buffer_name eco_slew_split_$split -net_name eco_slew_split_net_$split
+  puts [format "ECO: %d slow load pins of %s behind %s at (%.2f, %.2f) um" [llength $still] $net_name \
+    eco_slew_split_$split $x $y]
+}
+puts "ECO: $split nets split for slow load pins"
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
