@@ -71,6 +71,9 @@ Flow
     ``optimize_mirroring`` after placement and after the tree. Cause: two runs of the same inputs
     parted in detail, one at the gates' order (which followed memory addresses) and one at a single
     mirrored cell, so that a rebuild could not repeat the committed views (runs/repeatability.rst).
+  * The ECO hands the load pins that the extraction shows over the slew limit to a buffer of their
+    own. Cause: 22 load pins of one net at up to 344 ps against 320 in the fifth run, which
+    repair_design did not see through its wire estimate (runs/closure_fourth.rst).
 
 Figures of the fourth run to GDS (runs/closure_third.rst): setup +3.7 ps at SS, hold +9.9 ps at FF,
 IR drop 1.99% VDD and 1.84% VSS (second run 5.51% and 4.86%), clock-pin slew 36.3 ps at TT (102.8),

@@ -100,7 +100,17 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 0 (sign-off drc)
      - 6,880.9
      - 49.70%
+   * - `closure_fourth <closure_fourth.rst>`_
+     - 115443e
+     - routed, ECO, filled, GDS, whole sign-off: fails electrical (22 load pins over the slew limit)
+     - +17.6 / 0 (flow extraction, SS)
+     - +9.7 (flow extraction, FF)
+     - 0
+     - not read (sign-off drc had not finished at the record)
+     - 6,878.3
+     - 49.70%
 
-Other records: `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks
+Other records: `repeatability <repeatability.rst>`_ (why two runs gave different layouts, and the
+fixes), `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks
 <pdn_stacks.rst>`_ (the missing via stacks). ``signoff.csv`` holds the main figures of the whole
 sign-off of closure_third, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``.

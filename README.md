@@ -14,20 +14,32 @@ The routed layout of the fourth run to GDS (runs/closure_third.rst), from its GD
 the dark blocks, with the sixteen banks in two rows across the middle, the read path's north band
 above them, and the write path, its six register files and the generators in the south band. `runs/tge_place.png` shows the placement by unit.
 
-**Status: SIGNOFF PASS on the fourth run to GDS; release 1.0 not made.** The RTL is frozen
-(runs/rtl_freeze.rst) with the outline 235.494 x 168.210 um; it changed after freeze for the IR and
-setup misses of the second run (runs/closure_first.rst: a clock gate on every macro port, registered
-gate enables in the request skid). The fourth run to GDS (runs/closure_third.rst) built the closure
-design from an empty build folder: synthesis through detailed routing at abc1307, the ECO stage and
-everything after it at 52f5668 (the ECO's route stopped on pins without access point and was
-changed twice; no earlier stage's inputs changed), its signoff run at d6f54c3 with this run's views
-committed. Its `make -j2 signoff SIGNOFF_FLAGS=--record` passed the project's own checks and ended
-`SIGNOFF PASS tge: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`
-(runs/closure_third.rst, Whole sign-off; runs/signoff.csv). `signoff/pending` is empty.
+**Status: SIGNOFF PASS on the fourth run to GDS; the current flow's layout is not signed off yet;
+release 1.0 not made.** The RTL is frozen (runs/rtl_freeze.rst) with the outline 235.494 x 168.210
+um; it changed after freeze for the IR and setup misses of the second run (runs/closure_first.rst: a
+clock gate on every macro port, registered gate enables in the request skid). The fourth run to GDS
+(runs/closure_third.rst) built the closure design from an empty build folder: synthesis through
+detailed routing at abc1307, the ECO stage and everything after it at 52f5668, its signoff run at
+d6f54c3 with this run's views committed. Its `make -j2 signoff SIGNOFF_FLAGS=--record` passed the
+project's own checks and ended `SIGNOFF PASS tge: 28 passed; not applicable: lock, frozen, antenna,
+levels, faults, record` (runs/closure_third.rst, Whole sign-off; runs/signoff.csv). `signoff/pending`
+is empty.
 
-Release 1.0 (doc/release_notes.rst) needs one whole `make -j2 signoff` from an empty build folder at
-the release commit, whose committed views (`views/`, from this run) the rebuilt check compares with
-those just built; that run has not been made.
+A rebuild did not repeat that layout, so the committed views could not pass sign-off's `rebuilt`
+check in a release run. Two flow steps made runs part, and both changed (runs/repeatability.rst):
+the tree stage hung the macros' clock gates in an order of memory addresses (c225ed9), and the
+placer's mirroring broke ties by address (115443e, now the project's own `flow/scripts/mirror.tcl`).
+The fifth run to GDS (runs/closure_fourth.rst) built the changed flow from an empty build folder at
+115443e; its global route was built twice, identical in bytes. Its final layout met timing (setup
++17.6 ps, hold +9.7 ps in the flow's extraction) and every own check, and failed sign-off's
+electrical check on 22 load pins of one net (344 ps at FF against 320 ps) that the ECO's
+repair_design did not see. The ECO now gives such pins a buffer of their own (91370a1); the layout
+of that ECO on the fifth run's routed database has not been signed off. The committed views
+(`views/`) and runs/signoff.csv are still the fourth run's, which the current flow no longer builds.
+
+Release 1.0 (doc/release_notes.rst) needs: the views of a signed-off layout of the current flow
+committed, then one whole `make -j2 signoff` from an empty build folder at that commit, which must
+repeat them.
 
 ## Targets and results
 
@@ -96,18 +108,20 @@ CI runs `.ci/run`, which installs its Debian packages and calls `make ci`.
 
 `signoff/pending` is empty.
 
-- Release 1.0 is not made: one whole `make -j2 signoff` from an empty build folder at the release
-  commit, CI on that commit, `make check-handoff` on that layout and `signoff run --release`.
+- The current flow's layout is not signed off: the fifth run failed sign-off's electrical check on
+  22 load pins of one net (runs/closure_fourth.rst); the ECO change for it (91370a1) has not yet
+  produced a signed-off layout. The README's table and `views/` are the fourth run's.
+- Release 1.0 is not made: the views of a signed-off layout of the current flow committed, one
+  whole `make -j2 signoff` from an empty build folder at that commit, CI on that commit,
+  `make check-handoff` on that layout and `signoff run --release`.
 - The fourth run's SIGNOFF PASS comes from a build that ran to detailed route at abc1307, went on at
   52f5668 and signed off at d6f54c3, not from one whole run at one commit.
-- The hand-off SDCs and scan description are text views that `rebuilt` requires equal; the SDC
-  budgets follow the final layout's clock latency, so a rebuild whose detailed route differs may
-  change them.
-- `make report-groups` (worst path of each group on the final layout) was not run on the fourth run.
-- The ECO routes again from their guides every signal net on a pin with an M2 shape (14,114 nets in
-  all), and its route takes as long as the detailed route (96.9 minutes): with fewer nets the
-  router stopped on pins without access point (DRT-1231) on registers it had not touched.
-- The detailed router does not repeat exactly at a fixed thread count (20,005 violations after
-  its first iteration against 20,091 in the third run, from the same global route), so two runs
-  give layouts that differ in detail; the rebuilt check allows Liberty figures 1%.
+- The hand-off LEF keeps the real wires outside the core, and the hand-off SDCs carry the routed
+  clock latency, so `rebuilt` passes only where a rebuild repeats the layout. The stages through
+  global route, and the detailed route from one global route, were seen to repeat at 8 threads
+  since 115443e; the ECO stage was not run twice (runs/repeatability.rst).
+- The ECO routes again from their guides every signal net on a pin with an M2 shape (13,431 nets
+  rerouted in all in the fifth run), and its route takes as long as the detailed route (103.6
+  minutes in the fifth run): with fewer nets the router stopped on pins without access point
+  (DRT-1231) on registers it had not touched.
 - Known weaknesses for the chip team are listed in doc/integration.rst (Known weaknesses).
