@@ -102,11 +102,12 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 49.70%
    * - `closure_fourth <closure_fourth.rst>`_
      - 115443e
-     - routed, ECO, filled, GDS, whole sign-off: fails electrical (22 load pins over the slew limit)
-     - +17.6 / 0 (flow extraction, SS)
-     - +9.7 (flow extraction, FF)
+     - routed, ECO, filled, GDS, whole sign-off: SIGNOFF FAIL, electrical (22 load pins over the
+       slew limit)
+     - +17.6 / 0 (sign-off, SS)
+     - +9.7 (sign-off, FF)
      - 0
-     - not read (sign-off drc had not finished at the record)
+     - 0 (sign-off drc)
      - 6,878.3
      - 49.70%
 

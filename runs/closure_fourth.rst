@@ -83,16 +83,20 @@ Sign-off
 
 ``make signoff-checks``: every check of the project passed (scan shift, load-capture-unload and
 coverage, clock gating, four-state reset on the final netlist, SLVT share, withdrawn macro,
-floorplan, hand-off views). The signoff run, as far as it had gone when this record was written::
+floorplan, hand-off views). The signoff run ended::
 
-    PASS  rebuilt      11 of 11 items passed   (the run's own views, see above)
-    PASS  size, structure, design, crossings, placement, equiv, coverage, bench, parasitics,
-          corners, slack (36 of 36), lvs, grid, power
+    SIGNOFF FAIL tge (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, levels, faults, record
     FAIL  electrical   7 of 13 items passed
         fail slew/func/SS: 16 pins over; worst u_gather/g_agen[0].u_agen/_3320_/A2 0.3283 ns (at most 0.32)
         fail slew/func/TT: 16 pins over; worst u_gather/g_agen[0].u_agen/_3320_/A2 0.3296 ns (at most 0.32)
         fail slew/func/FF: 22 pins over; worst u_gather/g_agen[0].u_agen/_3320_/A2 0.3442 ns (at most 0.32)
         (the same three in shift)
+
+Its figures (report.json; fourth run in brackets): setup +17.6 ps at SS (+3.7), +151.9 at TT,
++197.5 at FF; hold +9.7 ps at FF (+9.9), +18.7 at TT, +28.3 at SS; IR drop 2.08% (1.99%); power on
+the workload 84.6 mW (84.7); clock-pin slew 34.9 ps at TT (36.3); port registers 39.2 ps (41.5);
+DRC 0; 47,912 cells. ``rebuilt`` passed against the run's own views (see above). Estimates where
+they pass through the macros.
 
 So the fifth run does not sign off, and its views are not committed.
 

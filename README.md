@@ -31,11 +31,12 @@ the tree stage hung the macros' clock gates in an order of memory addresses (c22
 placer's mirroring broke ties by address (115443e, now the project's own `flow/scripts/mirror.tcl`).
 The fifth run to GDS (runs/closure_fourth.rst) built the changed flow from an empty build folder at
 115443e; its global route was built twice, identical in bytes. Its final layout met timing (setup
-+17.6 ps, hold +9.7 ps in the flow's extraction) and every own check, and failed sign-off's
-electrical check on 22 load pins of one net (344 ps at FF against 320 ps) that the ECO's
-repair_design did not see. The ECO now gives such pins a buffer of their own (91370a1); the layout
-of that ECO on the fifth run's routed database has not been signed off. The committed views
-(`views/`) and runs/signoff.csv are still the fourth run's, which the current flow no longer builds.
++17.6 ps, hold +9.7 ps at sign-off) and every own check, and ended `SIGNOFF FAIL tge (not signed
+off): 27 passed; failed: electrical` for 22 load pins of one net (344 ps at FF against 320 ps) that
+the ECO's repair_design did not see. The ECO now gives such pins a buffer of their own (91370a1);
+the layout of that ECO on the fifth run's routed database has not been signed off. The committed
+views (`views/`) and runs/signoff.csv are still the fourth run's, which the current flow no longer
+builds.
 
 Release 1.0 (doc/release_notes.rst) needs: the views of a signed-off layout of the current flow
 committed, then one whole `make -j2 signoff` from an empty build folder at that commit, which must
