@@ -148,10 +148,10 @@ Workload power
 --------------
 
 Sign-off's power on the workload (``test=workload``, ``func`` at TT, 1 GHz, parasitics of the final
-layout) reads 84.7 mW on the fourth run (runs/closure_third.rst), against 145.1 mW on the second run
+layout) reads 84.6 mW on the sixth run (runs/closure_fifth.rst), against 145.1 mW on the second run
 before the macros' clocks were gated. By the Liberty views: the sixteen banks 10.7 mW, the six
 register files 9.4 mW, the 7,320 flops 2.7 mW, the 271 clock gates 0.2 mW and the other cells
-8.6 mW (31.7 mW in all); the other 53.0 mW is the macro power that the limits add for each macro
+8.6 mW (31.6 mW in all); the other 53.0 mW is the macro power that the limits add for each macro
 (``power.macro_mw``). Every macro figure rests on typical-only views and is an estimate.
 
 Threshold voltages: of the final netlist's instances 32.8% are LVT, 46.1% RVT and 21.1% SLVT (the
@@ -218,13 +218,14 @@ netlist, SPEF and GDS are handed over from the build and never committed.
 Committed views
 ---------------
 
-``views/`` holds the views of the fourth run to GDS (runs/closure_third.rst), copied by
-``make views`` from that run's ``build/handoff/``. The sign-off check
+``views/`` holds the views of the sixth run to GDS (runs/closure_fifth.rst), copied from that
+run's ``build/handoff/`` after ``make check-handoff`` (as ``make views`` does). The sign-off check
 ``rebuilt`` compares each of them with the view that the current build wrote into
 ``build/handoff/`` (the pairs are listed in ``signoff/tge.toml``): text views must be equal, and
 Liberty figures may differ by 1%. After a change to the layout, run ``make views`` and commit the
-folder with the change. On the build of that run, ``signoff run signoff/tge.toml --only rebuilt``
-passed all 11 pairs.
+folder with the change. In the sixth run, ``rebuilt`` passed all 11 pairs against that run's own
+views, copied in before its signoff run, so it says only that the copies are whole; the rebuild
+that tests them is the release run.
 
 LEF abstract
 ------------
@@ -346,17 +347,18 @@ unchanged. The latencies of this hand-off are:
      - TT
      - FF
    * - ``core_clk``
-     - 352.3
-     - 268.8
-     - 220.4
+     - 403.1
+     - 301.4
+     - 243.6
    * - ``ring_clk``
-     - 140.6
-     - 110.2
-     - 92.4
+     - 163.6
+     - 121.3
+     - 97.6
 
-For example, at SS a ``sh_rd_row`` bit may arrive at tge's pin up to 400 + 352.3 = 752.3 ps after
-the ``core_clk`` edge at tge's ``core_clk`` pin, and a ``sh_rd_data`` bit must reach tge's pin
-400 - 352.3 = 47.7 ps before the next edge at that clock pin. To time tge by itself at FF::
+For example, at SS a ``sh_rd_row`` bit may arrive at tge's pin up to 400 + 403.1 = 803.1 ps after
+the ``core_clk`` edge at tge's ``core_clk`` pin, and a ``sh_rd_data`` bit leaves tge's pin in time
+if it is there 400 - 403.1 = -3.1 ps before the next edge at that clock pin, that is up to 3.1 ps
+after it (the output delay is negative). To time tge by itself at FF::
 
     set tge_corner ff
     read_liberty ...              ;# the FF cell libraries and the macros' views
@@ -371,9 +373,11 @@ Liberty sessions do, or the registers behind the gates go untimed.
 
 Sign-off counts each budget from the late arrival (for setup) or the early arrival (for hold) of
 one register near the mean, and derates that arrival with the rest of the tree. Timed stand-alone
-with the derates of the file, the hand-off SDC therefore reads every input path up to 23 ps better
-and every output path up to 23 ps worse than sign-off at SS in ``func``. With the derates set aside
-the two agree within 6 ps on every port (``check_views.py`` below).
+with the derates of the file, the hand-off SDC therefore reads input paths better and output paths
+worse than sign-off (up to 23 ps each way at SS in ``func`` on the views of commit 658343a; not
+measured again since). With the derates set aside the two agree on every port within 7.9 ps at SS,
+5.8 ps at TT and 4.2 ps at FF on the sixth run's views (``check_views.py`` below, in that run's
+``make check-handoff``).
 
 Scan description
 ----------------
@@ -439,11 +443,11 @@ The chip must allow for these, since no view carries them:
   through the macros are estimates.
 * The clock latency. Each model's insertion delay and each SDC's mean arrival assume an ideal
   transition at tge's clock pins. The chip's tree must bring ``core_clk`` to tge's pin so that the
-  mean register arrival (352.3 ps after the pin at SS) lines up with the cluster's own registers,
+  mean register arrival (403.1 ps after the pin at SS) lines up with the cluster's own registers,
   since the shader port's budget assumes both sides clocked together.
 * Early arrival. A model has one clock-to-output for each output, the late arrival, and a hold
-  check at the chip reads that one too. The early arrival comes up to 113.0 ps sooner at SS,
-  69.3 ps at TT and 52.0 ps at FF (``func``; each corner's log in ``build/handoff/work/`` gives
+  check at the chip reads that one too. The early arrival comes up to 113.6 ps sooner at SS,
+  77.3 ps at TT and 58.4 ps at FF (``func``; each corner's log in ``build/handoff/work/`` gives
   it), which is the hold margin to keep on tge's outputs.
 * Port transitions. Setup and hold are single values for an ideal transition at the port. A slow
   transition from the chip's driver adds to the first stage inside.
@@ -528,14 +532,16 @@ Each of these is known and left as it stands, with its reason:
   (``make check-clock-gating`` gives the reason).
 * The flow's ECO on the routed database routes about a quarter of the nets again from their guides
   (every net on a pin with an M2 shape, the scan registers' D, SI and SE among them), so its route
-  takes as long as the detailed route (96.9 minutes on the fourth run): routing fewer nets again
+  takes longer than the detailed route (114.3 minutes against 100.0 on the sixth run): routing fewer nets again
   stopped the router on pins without access point. It changes no result but makes late fixes slow.
 * The committed views equal a rebuild's only if the rebuild repeats the layout, since the LEF keeps
   the real wires outside the core and the SDCs carry the routed clock latency. Two causes of runs
   that parted (the tree stage's order of the macros' clock gates, the placer's mirroring) are
   fixed, and the stages through global route, and the detailed route from one global route, were
-  seen to repeat at 8 threads (runs/repeatability.rst). The ECO stage was not run twice, and no
-  other thread count was tried: rebuild with ``FLOW_THREADS=8``, the default.
+  seen to repeat at 8 threads (runs/repeatability.rst); the sixth run printed every figure of the
+  fifth again up to the end of detailed routing, from another checkout folder. The ECO stage was
+  not run twice on one routed database, and no other thread count was tried: rebuild with
+  ``FLOW_THREADS=8``, the default.
 
 Figures
 =======

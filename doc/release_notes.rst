@@ -75,7 +75,8 @@ Flow
     own. Cause: 22 load pins of one net at up to 344 ps against 320 in the fifth run, which
     repair_design did not see through its wire estimate (runs/closure_fourth.rst).
 
-Figures of the fourth run to GDS (runs/closure_third.rst): setup +3.7 ps at SS, hold +9.9 ps at FF,
-IR drop 1.99% VDD and 1.84% VSS (second run 5.51% and 4.86%), clock-pin slew 36.3 ps at TT (102.8),
-taps within 12.42 um (37.26), workload power 84.7 mW (145.1), all estimates where they pass through
-the macros.
+Figures of the sixth run to GDS (runs/closure_fifth.rst, one whole run of the current flow from an
+empty build folder at 520ea0c): setup +18.0 ps at SS, hold +9.6 ps at FF, IR drop 2.08% VDD and
+1.81% VSS (second run 5.51% and 4.86%), clock-pin slew 34.8 ps at TT (102.8), taps within 12.42 um
+(37.26), workload power 84.6 mW (145.1), data-pin slew at most 292.5 ps against 320 (fifth run
+344 ps), all estimates where they pass through the macros.

@@ -110,8 +110,17 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 0 (sign-off drc)
      - 6,878.3
      - 49.70%
+   * - `closure_fifth <closure_fifth.rst>`_
+     - 520ea0c
+     - routed, ECO, filled, GDS, whole sign-off: SIGNOFF PASS
+     - +18.0 / 0 (sign-off, SS)
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 6,878.4
+     - 49.70%
 
 Other records: `repeatability <repeatability.rst>`_ (why two runs gave different layouts, and the
 fixes), `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks
 <pdn_stacks.rst>`_ (the missing via stacks). ``signoff.csv`` holds the main figures of the whole
-sign-off of closure_third, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``.
+sign-off of closure_fifth, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``.

@@ -83,10 +83,23 @@ The fifth run to GDS (115443e, runs/closure_fourth.rst) was followed by a second
 folder, beside the run's own detailed route. The logs are equal line for line (timings aside), and
 the saved ``5_1_grt.odb`` is identical in bytes to the run's (md5 34732619).
 
+Across checkout folders
+-----------------------
+
+The sixth run to GDS (520ea0c, runs/closure_fifth.rst) ran the whole flow from an empty build folder
+of a clean clone in another checkout folder, in another session, with stage inputs equal in content
+to the fifth run's up to detailed routing. Every figure that its logs print up to there equals the
+fifth run's: the cells mirrored after placement and after the tree (13,740 and 17,130), the tree's
+3,990 hold buffers and its slacks (+13.04 / +13.59 ps), global route's 441 hold buffers and slacks
+(+15.87 / +14.08 ps), and the detailed router's violations after each of its seven iterations
+(19,578, 3,145, 2,439, 91, 14, 14, 0). The databases were not compared in bytes, since the netlist's
+source attributes spell the folder.
+
 What remains
 ------------
 
-- The ECO stage (repair, incremental placement, detailed route) was not run twice; its router is
-  the same as the detailed route's, which repeated.
+- The ECO stage (repair, incremental placement, detailed route) was not run twice on one routed
+  database: the sixth run's ECO differs from the fifth's by design (91370a1). Its router is the
+  same as the detailed route's, which repeated. The release run will show it.
 - Databases differ in bytes between checkout folders (source attributes), and only their layouts
   were compared (DEF after the tree).

@@ -54,8 +54,8 @@ set_load 10 [concat [get_ports {core_clk ring_clk scan_en core_rst_n ring_rst_n}
 if {![info exists ::tge_corner]} {
   set ::tge_corner ss
 }
-set core_clk_latency [dict get {ss 402.0 tt 300.7 ff 243.0} $::tge_corner]
-set ring_clk_latency [dict get {ss 162.9 tt 120.9 ff 97.3} $::tge_corner]
+set core_clk_latency [dict get {ss 403.1 tt 301.4 ff 243.6} $::tge_corner]
+set ring_clk_latency [dict get {ss 163.6 tt 121.3 ff 97.6} $::tge_corner]
 
 # shader read port, north edge
 set_input_delay -clock core_clk -max [expr {400 + $core_clk_latency}] $sh_inputs

@@ -50,8 +50,8 @@ set_load 10 [concat [all_inputs] [all_outputs]]
 if {![info exists ::tge_corner]} {
   set ::tge_corner ss
 }
-set core_clk_latency [dict get {ss 402.0 tt 300.7 ff 243.0} $::tge_corner]
-set ring_clk_latency [dict get {ss 162.9 tt 120.9 ff 97.3} $::tge_corner]
+set core_clk_latency [dict get {ss 403.1 tt 301.4 ff 243.6} $::tge_corner]
+set ring_clk_latency [dict get {ss 163.6 tt 121.3 ff 97.6} $::tge_corner]
 
 # functional ports
 # While the chains shift, the tester holds the shader and fabric ports still, so they have no

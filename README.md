@@ -10,67 +10,59 @@ build fails on any instance of it).
 
 ![routed tge](runs/tge_route.png)
 
-The routed layout of the fourth run to GDS (runs/closure_third.rst), from its GDS: the 22 macros are
+The routed layout of the sixth run to GDS (runs/closure_fifth.rst), from its GDS: the 22 macros are
 the dark blocks, with the sixteen banks in two rows across the middle, the read path's north band
 above them, and the write path, its six register files and the generators in the south band. `runs/tge_place.png` shows the placement by unit.
 
-**Status: SIGNOFF PASS on the fourth run to GDS; the current flow's layout is not signed off yet;
-release 1.0 not made.** The RTL is frozen (runs/rtl_freeze.rst) with the outline 235.494 x 168.210
-um; it changed after freeze for the IR and setup misses of the second run (runs/closure_first.rst: a
-clock gate on every macro port, registered gate enables in the request skid). The fourth run to GDS
-(runs/closure_third.rst) built the closure design from an empty build folder: synthesis through
-detailed routing at abc1307, the ECO stage and everything after it at 52f5668, its signoff run at
-d6f54c3 with this run's views committed. Its `make -j2 signoff SIGNOFF_FLAGS=--record` passed the
-project's own checks and ended `SIGNOFF PASS tge: 28 passed; not applicable: lock, frozen, antenna,
-levels, faults, record` (runs/closure_third.rst, Whole sign-off; runs/signoff.csv). `signoff/pending`
-is empty.
+**Status: SIGNOFF PASS on the sixth run to GDS, one whole run of the current flow from an empty build folder; release 1.0 not made.** The RTL is frozen (runs/rtl_freeze.rst) with the
+outline 235.494 x 168.210 um; it changed after freeze for the IR and setup misses of the second run
+(runs/closure_first.rst: a clock gate on every macro port, registered gate enables in the request
+skid). The sixth run to GDS (runs/closure_fifth.rst) built the current flow once, from an empty
+build folder of a clean clone at 520ea0c, with `make -j2 signoff SIGNOFF_FLAGS=--record`: every
+project check passed, and its signoff run ended `SIGNOFF PASS tge: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` (runs/signoff.csv). `signoff/pending`
+is empty. Its views are committed under `views/`; for that run's own `rebuilt` item they were
+copied into its checkout after `make check-handoff`, so the rebuild that tests them is the release
+run.
 
-A rebuild did not repeat that layout, so the committed views could not pass sign-off's `rebuilt`
-check in a release run. Two flow steps made runs part, and both changed (runs/repeatability.rst):
-the tree stage hung the macros' clock gates in an order of memory addresses (c225ed9), and the
-placer's mirroring broke ties by address (115443e, now the project's own `flow/scripts/mirror.tcl`).
-The fifth run to GDS (runs/closure_fourth.rst) built the changed flow from an empty build folder at
-115443e; its global route was built twice, identical in bytes. Its final layout met timing (setup
-+17.6 ps, hold +9.7 ps at sign-off) and every own check, and ended `SIGNOFF FAIL tge (not signed
-off): 27 passed; failed: electrical` for 22 load pins of one net (344 ps at FF against 320 ps) that
-the ECO's repair_design did not see. The ECO now gives such pins a buffer of their own (91370a1);
-the layout of that ECO on the fifth run's routed database has not been signed off. The committed
-views (`views/`) and runs/signoff.csv are still the fourth run's, which the current flow no longer
-builds.
+Up to the end of detailed routing, that run printed every figure of the fifth run (runs/closure_fourth.rst)
+again, from another checkout folder: the flow repeats since the two fixes of runs/repeatability.rst.
+The fifth run had failed sign-off's electrical check on 22 load pins of one net; the ECO now gives
+such pins a buffer of their own (91370a1), and the sixth run's final layout has no pin over the
+slew limit.
 
-Release 1.0 (doc/release_notes.rst) needs: the views of a signed-off layout of the current flow
-committed, then one whole `make -j2 signoff` from an empty build folder at that commit, which must
-repeat them.
+Release 1.0 (doc/release_notes.rst) needs one whole `make -j2 signoff` from an empty build folder at
+the commit with these views, which must repeat them, then CI on that commit and `signoff run
+--release`.
 
 ## Targets and results
 
-Figures come from the fourth run to GDS (runs/closure_third.rst, build/flow/6_final.*): `signoff run
---only placement,power,ir,slack,clocks,electrical,routing` on its final layout at 1bc1f11 (run
-"quick"), the flow's final report, and the project's checks in its `make signoff`, unless the row
-names another run. Figures through the macros rest on typical-only SRAM views and are estimates.
+Figures come from the sixth run to GDS (runs/closure_fifth.rst, 520ea0c, build/flow/6_final.*): its
+whole signoff run (report.json, runs/signoff.csv), the flow's reports, and the project's checks in
+its `make signoff`, unless the row names another run. Figures through the macros rest on
+typical-only SRAM views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, every mode and corner | 1.0 GHz, slack >= 0 | +3.7 ps at SS (func), +142.8 ps at TT, +191.2 ps at FF | signoff slack, closure_third |
-| hold, every mode and corner | slack >= 0 | +9.9 ps at FF, +20.3 ps at TT, +33.1 ps at SS | signoff slack, closure_third |
+| core_clk setup, every mode and corner | 1.0 GHz, slack >= 0 | +18.0 ps at SS (func), +151.7 ps at TT, +197.3 ps at FF | signoff slack, closure_fifth |
+| hold, every mode and corner | slack >= 0 | +9.6 ps at FF, +19.2 ps at TT, +28.3 ps at SS | signoff slack, closure_fifth |
 | sustained gather | >= 32 B/cycle | 32.00 | signoff bench, test=workload |
 | conflict-free reads | >= 128 B/cycle | 128.00 | signoff bench, test=workload |
 | read latency without conflicts | <= 4 cycles | 4 | signoff bench, test=workload |
 | gather at a fabric latency of 100 cycles | 64/(L+9) sectors a cycle, no hang | 18.62 B/cycle (18.79 expected) | signoff bench, test=fabric_stress |
-| instances | about 48,000 (ceiling 96,000) | 48,610 placed (no taps or fill), 47,948 in the final report | flow reports, closure_third |
+| instances | about 48,000 (ceiling 96,000) | 48,610 placed (no taps or fill), 47,913 in the final report | flow reports, closure_fifth |
 | outline | 48% at 1.4:1, frozen at RTL freeze | 235.494 x 168.210 um, 39,612.4 um² | runs/rtl_freeze.rst |
-| utilization | 48% at the floorplan | 47.34% at the floorplan, 49.70% final (cells, taps and macros) | flow reports, closure_third |
-| SLVT share | <= 25% of instances | 21.1% | flow/check_vt.py, closure_third |
-| port registers | within 50 ps of the mean clock arrival | 41.5 ps at SS (0 of 1,426 over) | signoff clocks, closure_third |
-| clock-pin slew at TT | <= 60 ps | 36.3 ps, 0 of 7,320 pins over | signoff clocks, closure_third |
-| power on the workload | recorded | 84.7 mW at TT (second run 145.1 mW before the macro clock gates) | signoff power, closure_third |
-| static IR drop | <= 3% per rail | 1.99% VDD, 1.84% VSS (second run 5.51% / 4.86%) | signoff ir, closure_third |
-| taps | every cell within 30 um of a tap | worst 12.42 um | signoff placement, closure_third |
-| DRC | no rule beyond a stock block's | 0 (258 rules of the deck) | signoff drc, closure_third |
-| LVS | clean | clean (no short, 1,461 ports on their pins) | signoff lvs, closure_third |
-| router violations | 0 | 0 (detailed route and ECO route) | flow logs and signoff routing, closure_third |
-| clock gating | throughout | 6,330 of 7,320 flops (86.5%), 28 of 28 macro clock pins; every ungated group has its reason | make check-clock-gating, closure_third |
-| scan chains | 8, every chain shifts | 7 x 1,019-1,020 + 184 flops; shift, and load-capture-unload (64 patterns, 0 mismatches) | tests/scan, closure_third |
+| utilization | 48% at the floorplan | 47.34% at the floorplan, 49.70% final (cells, taps and macros) | flow reports, closure_fifth |
+| SLVT share | <= 25% of instances | 21.1% | flow/check_vt.py, closure_fifth |
+| port registers | within 50 ps of the mean clock arrival | 39.2 ps at SS (0 of 1,426 over) | signoff clocks, closure_fifth |
+| clock-pin slew at TT | <= 60 ps | 34.8 ps, 0 of 7,320 pins over | signoff clocks, closure_fifth |
+| power on the workload | recorded | 84.6 mW at TT (second run 145.1 mW before the macro clock gates) | signoff power, closure_fifth |
+| static IR drop | <= 3% per rail | 2.08% VDD, 1.81% VSS (second run 5.51% / 4.86%) | signoff ir, closure_fifth |
+| taps | every cell within 30 um of a tap | worst 12.42 um | signoff placement, closure_fifth |
+| DRC | no rule beyond a stock block's | 0 (258 rules of the deck) | signoff drc, closure_fifth |
+| LVS | clean | clean (no short, no open of 49,320 nets, 1,461 ports on their pins) | signoff lvs, closure_fifth |
+| router violations | 0 | 0 (detailed route and ECO route) | flow logs and signoff routing, closure_fifth |
+| clock gating | throughout | 6,330 of 7,320 flops (86.5%), 28 of 28 macro clock pins; every ungated group has its reason | make check-clock-gating, closure_fifth |
+| scan chains | 8, every chain shifts | 7 x 1,019-1,020 + 184 flops; shift, and load-capture-unload (64 patterns, 0 mismatches) | tests/scan, closure_fifth |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at route_second; 30 of 30 on the current RTL once test=core_reset checks that all 64 tags return after the resets (29 of 30 before) | signoff mutants |
 | coverage | 90% of lines and branches | 99.80% lines, 99.76% branches (also at 2eef486) | signoff coverage |
 
@@ -109,20 +101,15 @@ CI runs `.ci/run`, which installs its Debian packages and calls `make ci`.
 
 `signoff/pending` is empty.
 
-- The current flow's layout is not signed off: the fifth run failed sign-off's electrical check on
-  22 load pins of one net (runs/closure_fourth.rst); the ECO change for it (91370a1) has not yet
-  produced a signed-off layout. The README's table and `views/` are the fourth run's.
-- Release 1.0 is not made: the views of a signed-off layout of the current flow committed, one
-  whole `make -j2 signoff` from an empty build folder at that commit, CI on that commit,
-  `make check-handoff` on that layout and `signoff run --release`.
-- The fourth run's SIGNOFF PASS comes from a build that ran to detailed route at abc1307, went on at
-  52f5668 and signed off at d6f54c3, not from one whole run at one commit.
+- Release 1.0 is not made: one whole `make -j2 signoff` from an empty build folder at the commit
+  with the sixth run's views, which must repeat them (`rebuilt`), CI on that commit, `make
+  check-handoff` on that layout and `signoff run --release`.
 - The hand-off LEF keeps the real wires outside the core, and the hand-off SDCs carry the routed
-  clock latency, so `rebuilt` passes only where a rebuild repeats the layout. The stages through
-  global route, and the detailed route from one global route, were seen to repeat at 8 threads
-  since 115443e; the ECO stage was not run twice (runs/repeatability.rst).
-- The ECO routes again from their guides every signal net on a pin with an M2 shape (13,431 nets
-  rerouted in all in the fifth run), and its route takes as long as the detailed route (103.6
-  minutes in the fifth run): with fewer nets the router stopped on pins without access point
+  clock latency, so `rebuilt` passes only where a rebuild repeats the layout. The sixth run repeated
+  every figure of the fifth up to the end of detailed routing from another checkout folder; the ECO
+  stage has not been run twice on one routed database (runs/repeatability.rst).
+- The ECO routes again from their guides every signal net on a pin with an M2 shape (13,453 nets
+  in the sixth run), and its route takes longer than the detailed route (114.3 minutes against
+  100.0 in the sixth run): with fewer nets the router stopped on pins without access point
   (DRT-1231) on registers it had not touched.
 - Known weaknesses for the chip team are listed in doc/integration.rst (Known weaknesses).
