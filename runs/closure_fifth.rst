@@ -6,7 +6,8 @@ The whole flow ran once on an empty build folder of a clean clone at 520ea0c, 8 
 Its stage inputs differ from the fifth run's (runs/closure_fourth.rst) only in the ECO script
 (91370a1: load pins over the slew limit in the extraction get a buffer of their own). The run's
 purpose is a signed-off layout of the current flow and its views, which the release run must
-repeat.
+repeat. The whole run took 5 h 27 min (12:30 to 17:57 UTC; detailed route 100.0 and ECO 123.5
+minutes of it, its route 114.3), peak memory 29.6 GB in detailed routing.
 
 As in the fifth run, once ``make check-handoff`` had checked this run's views, and before its
 signoff run, they were copied into the clone's ``views/``, so this run's ``rebuilt`` item compares

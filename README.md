@@ -12,23 +12,25 @@ build fails on any instance of it).
 
 The routed layout of the sixth run to GDS (runs/closure_fifth.rst), from its GDS: the 22 macros are
 the dark blocks, with the sixteen banks in two rows across the middle, the read path's north band
-above them, and the write path, its six register files and the generators in the south band. `runs/tge_place.png` shows the placement by unit.
+above them, and the write path, its six register files and the generators in the south band.
+`runs/tge_place.png` shows the placement by unit.
 
-**Status: SIGNOFF PASS on the sixth run to GDS, one whole run of the current flow from an empty build folder; release 1.0 not made.** The RTL is frozen (runs/rtl_freeze.rst) with the
-outline 235.494 x 168.210 um; it changed after freeze for the IR and setup misses of the second run
+**Status: SIGNOFF PASS on the sixth run to GDS, one whole run of the current flow from an empty
+build folder; release 1.0 not made.** The RTL is frozen (runs/rtl_freeze.rst) with the outline
+235.494 x 168.210 um; it changed after freeze for the IR and setup misses of the second run
 (runs/closure_first.rst: a clock gate on every macro port, registered gate enables in the request
 skid). The sixth run to GDS (runs/closure_fifth.rst) built the current flow once, from an empty
 build folder of a clean clone at 520ea0c, with `make -j2 signoff SIGNOFF_FLAGS=--record`: every
-project check passed, and its signoff run ended `SIGNOFF PASS tge: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` (runs/signoff.csv). `signoff/pending`
-is empty. Its views are committed under `views/`; for that run's own `rebuilt` item they were
-copied into its checkout after `make check-handoff`, so the rebuild that tests them is the release
-run.
+project check passed, and its signoff run ended `SIGNOFF PASS tge: 28 passed; not applicable: lock,
+frozen, antenna, levels, faults, record` (runs/signoff.csv). `signoff/pending` is empty. Its views
+are committed under `views/`; for that run's own `rebuilt` item they were copied into its checkout
+after `make check-handoff`, so the rebuild that tests them is the release run.
 
-Up to the end of detailed routing, that run printed every figure of the fifth run (runs/closure_fourth.rst)
-again, from another checkout folder: the flow repeats since the two fixes of runs/repeatability.rst.
-The fifth run had failed sign-off's electrical check on 22 load pins of one net; the ECO now gives
-such pins a buffer of their own (91370a1), and the sixth run's final layout has no pin over the
-slew limit.
+Up to the end of detailed routing, the sixth run printed every figure of the fifth run
+(runs/closure_fourth.rst) again, from another checkout folder, since the two fixes of
+runs/repeatability.rst; the ECO stage has not yet been repeated. The fifth run had failed sign-off's
+electrical check on 22 load pins of one net; the ECO now gives such pins a buffer of their own
+(91370a1), and the sixth run's final layout has no pin over the slew limit.
 
 Release 1.0 (doc/release_notes.rst) needs one whole `make -j2 signoff` from an empty build folder at
 the commit with these views, which must repeat them, then CI on that commit and `signoff run
