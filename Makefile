@@ -7,12 +7,12 @@ SIGNOFF := signoff run signoff/tge.toml
 # extra flags of the whole run in 'make signoff', such as --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci bench mutants coverage signoff model test-model test-ring check-xprop check-gates clean
+.PHONY: all ci bench mutants coverage signoff model test-model test-flow test-ring check-xprop check-gates clean
 
 all: place
 
 # checks run on every landing
-ci: test-model test-ring
+ci: test-model test-flow test-ring
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	$(MAKE) check-gates
 	$(MAKE) place
@@ -32,6 +32,10 @@ coverage:
 
 test-model:
 	python3 -m unittest discover -s tests/model -v
+
+# the flow's own Python helpers, each with a bad input that must fail
+test-flow:
+	python3 -m unittest discover -s tests/flow -v
 
 test-ring:
 	bash tests/ring/run.sh $(BUILD)/ring

@@ -33,7 +33,7 @@ FLOW_GRT_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_1_global_route.tcl flow/sc
 FLOW_ROUTE_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_2_detail_route.tcl
 FLOW_ECO_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/5_3_eco_extract.tcl flow/scripts/5_3_eco.tcl flow/scripts/port_registers.tcl \
   flow/scripts/port_register_gates.tcl flow/scripts/clock_slew.tcl
-FLOW_FINAL_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/6_1_fill.tcl flow/scripts/6_2_final.tcl flow/scripts/gds.py \
+FLOW_FINAL_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/6_1_fill.tcl flow/scripts/6_2_final.tcl flow/scripts/gds.py flow/scripts/def_paths.py \
   flow/scripts/port_registers.tcl
 
 FLOW_SYNTH_KEY := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))

@@ -6,10 +6,13 @@ import sys
 
 import klayout.db as kdb
 
+from def_paths import lef_paths
+
 flow_dir = os.path.abspath(sys.argv[1])
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 design = "tge"
-definition = os.path.join(flow_dir, "6_final.def")
+# read from the folder's real path, from which the LEF paths count (def_paths.py)
+definition = os.path.join(os.path.realpath(flow_dir), "6_final.def")
 output = os.path.join(flow_dir, "6_final.gds")
 
 # The macros of the memory release have a LEF abstract and no layout.
@@ -20,7 +23,7 @@ used = set(re.findall(r"_ASAP7_75t_(SL|L|R)\b", open(definition).read()))
 libraries = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in sorted(used)]
 print(f"gds: cell libraries {', '.join(os.path.basename(path) for path in libraries)}")
 
-# LEF files as the flow read them; KLayout takes their paths relative to the DEF's folder.
+# LEF files as the flow read them; KLayout takes their paths relative to the DEF's real folder.
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
 lefs += sorted(os.path.join(flow_dir, "macros", name) for name in os.listdir(os.path.join(flow_dir, "macros")) if name.endswith(".lef"))
@@ -28,7 +31,10 @@ lefs += sorted(os.path.join(flow_dir, "macros", name) for name in os.listdir(os.
 technology = kdb.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.path.relpath(os.path.realpath(path), flow_dir) for path in lefs]
+try:
+    options.lefdef_config.lef_files = lef_paths(flow_dir, lefs)
+except ValueError as error:
+    sys.exit(f"gds: error: {error}")
 options.lefdef_config.read_lef_with_def = False
 
 layout = kdb.Layout()

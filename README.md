@@ -89,7 +89,7 @@ OpenROAD, Yosys with read_slang, Verilator, KLayout, Python 3, rumur (for `make 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and ring tests, `signoff run --only lock,design,bench,mutants,coverage`, the macro clock-gate check (`make check-gates`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the checks' bad inputs and the four-state reset simulation |
+| `make ci` | the test command: model, flow-helper (`make test-flow`) and ring tests, `signoff run --only lock,design,bench,mutants,coverage`, the macro clock-gate check (`make check-gates`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the checks' bad inputs and the four-state reset simulation |
 | `make bench` | the testbench runs through signoff |
 | `make place`, `make final` | the flow to placement, or on through the clock tree and routing to the GDS, into `build/flow/` |
 | `make -j2 signoff` | the layout to GDS, then the project's own checks on it (scan shift, load-capture-unload and coverage, clock gating, four-state reset, SLVT share, withdrawn macro, floorplan, hand-off views), then the whole signoff run, which compares the committed views with those just built; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
