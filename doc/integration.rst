@@ -223,9 +223,8 @@ run's ``build/handoff/`` after ``make check-handoff`` (as ``make views`` does). 
 ``rebuilt`` compares each of them with the view that the current build wrote into
 ``build/handoff/`` (the pairs are listed in ``signoff/tge.toml``): text views must be equal, and
 Liberty figures may differ by 1%. After a change to the layout, run ``make views`` and commit the
-folder with the change. In the sixth run, ``rebuilt`` passed all 11 pairs against that run's own
-views, copied in before its signoff run, so it says only that the copies are whole; the rebuild
-that tests them is the release run.
+folder with the change. In the release run (runs/release_1_0.rst), a rebuild from an empty build
+folder in another checkout, ``rebuilt`` passed all 11 pairs against these committed views.
 
 LEF abstract
 ------------
@@ -517,6 +516,10 @@ Each of these is known and left as it stands, with its reason:
 * Timing, power and IR drop through the 22 macros rest on their typical-only Liberty views at every
   corner; sign-off derates those cells by 10%, and the models carry no derate (What the views leave
   out). Every such figure is an estimate.
+* LVS is by connectivity only. The kit has no LVS deck, so sign-off traces the GDS's metal and vias
+  to the cells' pins and extracts no device, and it takes the macros, which have no layout, as
+  their LEF pins. The chip's device-level LVS, with the memory compiler's layouts merged, is the
+  first check of the block's devices.
 * The hand-off SDC of a mode serves all three corners: the corner is chosen by the Tcl variable
   ``tge_corner`` before the file is read, since the port budgets are referred to the clock ports
   through each corner's own mean register arrival. A tool that reads the file without the variable
@@ -532,16 +535,15 @@ Each of these is known and left as it stands, with its reason:
   (``make check-clock-gating`` gives the reason).
 * The flow's ECO on the routed database routes about a quarter of the nets again from their guides
   (every net on a pin with an M2 shape, the scan registers' D, SI and SE among them), so its route
-  takes longer than the detailed route (114.3 minutes against 100.0 on the sixth run): routing fewer nets again
-  stopped the router on pins without access point. It changes no result but makes late fixes slow.
+  takes about as long as the detailed route (114.3 minutes against 100.0 on the sixth run, 85.9
+  against 102.7 on the release run): routing fewer nets again stopped the router on pins without
+  access point. It changes no result but makes late fixes slow.
 * The committed views equal a rebuild's only if the rebuild repeats the layout, since the LEF keeps
   the real wires outside the core and the SDCs carry the routed clock latency. Two causes of runs
   that parted (the tree stage's order of the macros' clock gates, the placer's mirroring) are
-  fixed, and the stages through global route, and the detailed route from one global route, were
-  seen to repeat at 8 threads (runs/repeatability.rst); the sixth run printed every figure of the
-  fifth again up to the end of detailed routing, from another checkout folder. The ECO stage was
-  not run twice on one routed database, and no other thread count was tried: rebuild with
-  ``FLOW_THREADS=8``, the default.
+  fixed; the release run repeated every stage log of the sixth run, the ECO's included, from
+  another checkout folder, and its views equalled the committed ones (runs/repeatability.rst). No
+  other thread count was tried: rebuild with ``FLOW_THREADS=8``, the default.
 
 Figures
 =======

@@ -4,6 +4,10 @@ Release notes
 Release 1.0
 -----------
 
+Release 1.0 is the commit that adds runs/release_1_0.rst, whose build inputs equal 2d67a8c's. Its
+release run ended ``SIGNOFF PASS tge: 30 passed; not applicable: frozen, antenna, levels, faults``
+with ``--release``, and repeated the sixth run's layout, views and figures (runs/release_1_0.rst).
+
 Changes since the first full pass, the second run to GDS (runs/route_second.rst, commit e92ada9).
 Each names the cause it answers; the figures are in the run records that it names.
 
@@ -74,6 +78,10 @@ Flow
   * The ECO hands the load pins that the extraction shows over the slew limit to a buffer of their
     own. Cause: 22 load pins of one net at up to 344 ps against 320 in the fifth run, which
     repair_design did not see through its wire estimate (runs/closure_fourth.rst).
+  * The GDS stream counts its LEF paths from the DEF's real folder and stops unless each reaches its
+    file (``flow/scripts/def_paths.py``, ``make test-flow`` in CI). Cause: the release run's first
+    part, in a checkout whose ``build/`` linked to a folder at another depth, streamed a GDS without
+    vias, with warnings only (runs/release_1_0.rst).
 
 Figures of the sixth run to GDS (runs/closure_fifth.rst, one whole run of the current flow from an
 empty build folder at 520ea0c): setup +18.0 ps at SS, hold +9.6 ps at FF, IR drop 2.08% VDD and

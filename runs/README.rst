@@ -120,6 +120,17 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 6,878.4
      - 49.70%
 
+   * - `release_1_0 <release_1_0.rst>`_
+     - 7222900, final stage at 2d67a8c
+     - routed, ECO, filled, GDS, whole sign-off with ``--release``: SIGNOFF PASS, every figure of
+       closure_fifth again
+     - +18.0 / 0 (sign-off, SS)
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 6,878.4
+     - 49.70%
+
 Other records: `repeatability <repeatability.rst>`_ (why two runs gave different layouts, and the
 fixes), `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks
 <pdn_stacks.rst>`_ (the missing via stacks). ``signoff.csv`` holds the main figures of the whole

@@ -1,5 +1,5 @@
 Repeatability of the flow: why two runs gave different layouts, and the two fixes
-================================================================================
+==================================================================================
 
 Sign-off's rebuilt check compares the committed views with those that a run builds, the LEF, pin
 order, scan description and hand-off SDCs exactly and Liberty figures within 1% or 0.5 ps. The LEF
@@ -95,11 +95,25 @@ fifth run's: the cells mirrored after placement and after the tree (13,740 and 1
 (19,578, 3,145, 2,439, 91, 14, 14, 0). The databases were not compared in bytes, since the netlist's
 source attributes spell the folder.
 
+The release run
+---------------
+
+The release run (runs/release_1_0.rst) built the whole flow from an empty build folder of a clean
+clone of 7222900, whose stage inputs equal the sixth run's in content, in a third checkout folder
+and another session; its GDS stream was built again at 2d67a8c after a fix of the stream's LEF
+paths. Every stage log from scan insertion to the GDS stream equals the sixth run's line for line,
+once run times, memory and the checkout folder's path are set aside, the ECO's among them: the same
+22 load pins behind ``eco_slew_split_1``, 35 changed instances and 13,453 nets rerouted, the ECO
+router's violations after each iteration (18,055, 2,453, 1,962, 25, 2, 2, 0) and the extraction
+after it (+18.0 ps setup, +9.6 ps hold, no slew violation). The synthesized netlists are equal once
+the folder's path in their source attributes is replaced. So the ECO, too, repeats, from routed
+databases whose logs are equal, at 8 threads; its route took 85.9 minutes here against 114.3 in the
+sixth run, with the same result.
+
 What remains
 ------------
 
-- The ECO stage (repair, incremental placement, detailed route) was not run twice on one routed
-  database: the sixth run's ECO differs from the fifth's by design (91370a1). Its router is the
-  same as the detailed route's, which repeated. The release run will show it.
 - Databases differ in bytes between checkout folders (source attributes), and only their layouts
-  were compared (DEF after the tree).
+  and logs were compared (DEF after the tree, every stage log), and the views by sign-off's
+  ``rebuilt``.
+- No thread count other than 8 was tried: a rebuild uses ``FLOW_THREADS=8``, the default.

@@ -15,33 +15,31 @@ the dark blocks, with the sixteen banks in two rows across the middle, the read 
 above them, and the write path, its six register files and the generators in the south band.
 `runs/tge_place.png` shows the placement by unit.
 
-**Status: SIGNOFF PASS on the sixth run to GDS, one whole run of the current flow from an empty
-build folder; release 1.0 not made.** The RTL is frozen (runs/rtl_freeze.rst) with the outline
-235.494 x 168.210 um; it changed after freeze for the IR and setup misses of the second run
-(runs/closure_first.rst: a clock gate on every macro port, registered gate enables in the request
-skid). The sixth run to GDS (runs/closure_fifth.rst) built the current flow once, from an empty
-build folder of a clean clone at 520ea0c, with `make -j2 signoff SIGNOFF_FLAGS=--record`: every
-project check passed, and its signoff run ended `SIGNOFF PASS tge: 28 passed; not applicable: lock,
-frozen, antenna, levels, faults, record` (runs/signoff.csv). `signoff/pending` is empty. Its views
-are committed under `views/`; for that run's own `rebuilt` item they were copied into its checkout
-after `make check-handoff`, so the rebuild that tests them is the release run.
+**Status: release 1.0, SIGNOFF PASS with the release bars (runs/release_1_0.rst).** Release 1.0
+is the commit that adds runs/release_1_0.rst; its build inputs equal 2d67a8c's. The RTL is frozen
+(runs/rtl_freeze.rst) with the outline 235.494 x 168.210 um; it changed after freeze for the IR and
+setup misses of the second run (runs/closure_first.rst: a clock gate on every macro port,
+registered gate enables in the request skid). The release run built the flow from an empty build
+folder of a clean clone, at 7222900 through the ECO and at 2d67a8c from the final stage on (the GDS
+stream's fix: the first part had streamed a GDS without vias), with `make -j2 signoff
+SIGNOFF_FLAGS=--release`. Every project check passed, and its signoff run ended `SIGNOFF PASS tge:
+30 passed; not applicable: frozen, antenna, levels, faults`, with `lock` compared, the committed
+`views/` equal to the rebuilt ones (`rebuilt`, 11 of 11) and every figure of `runs/signoff.csv`
+measured again (`record`). `signoff/pending` is empty. CI (`.ci/run` in a clean clone, empty HOME)
+passed at 2d67a8c.
 
-Up to the end of detailed routing, the sixth run printed every figure of the fifth run
-(runs/closure_fourth.rst) again, from another checkout folder, since the two fixes of
-runs/repeatability.rst; the ECO stage has not yet been repeated. The fifth run had failed sign-off's
-electrical check on 22 load pins of one net; the ECO now gives such pins a buffer of their own
-(91370a1), and the sixth run's final layout has no pin over the slew limit.
-
-Release 1.0 (doc/release_notes.rst) needs one whole `make -j2 signoff` from an empty build folder at
-the commit with these views, which must repeat them, then CI on that commit and `signoff run
---release`.
+Every stage log of the release run equals that of the sixth run to GDS (runs/closure_fifth.rst,
+520ea0c), the ECO's included, from another checkout folder (runs/repeatability.rst), and 105 of the
+106 figures of its sign-off report are the sixth run's to the last digit (the other is a
+simulation's run time). The figures below are therefore those of both runs.
 
 ## Targets and results
 
 Figures come from the sixth run to GDS (runs/closure_fifth.rst, 520ea0c, build/flow/6_final.*): its
 whole signoff run (report.json, runs/signoff.csv), the flow's reports, and the project's checks in
-its `make signoff`, unless the row names another run. Figures through the macros rest on
-typical-only SRAM views and are estimates.
+its `make signoff`, unless the row names another run. The release run (runs/release_1_0.rst,
+7222900 and 2d67a8c) measured every figure of the sixth run again with the same value. Figures
+through the macros rest on typical-only SRAM views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -83,9 +81,12 @@ typical-only SRAM views and are estimates.
 
 ## Building and testing
 
-The project needs the tools on this machine: OpenROAD-flow-scripts with the ASAP7 platform,
-OpenROAD, Yosys with read_slang, Verilator, KLayout, Python 3, rumur (for `make model`) and the
-`signoff` command, which is the project's sign-off. Build products go to `build/`.
+The project needs these tools, at the versions with which release 1.0 was built: the `signoff`
+command (1.6d), which is the project's sign-off; OpenROAD-flow-scripts with its ASAP7 platform
+(`FLOW_HOME`) and OpenROAD 26Q2; Yosys 0.69 with read_slang; OpenSTA 3.1.0 (`sta`, for the hand-off
+check); Verilator 5.046; Icarus Verilog 13.0 (the four-state reset simulation); KLayout 0.30.8 and
+a Python with its `klayout` module (`PYTHON_EXE`); Python 3; and rumur for `make model` (outside
+CI). Build products go to `build/`.
 
 | command | what it does |
 |---|---|
@@ -99,19 +100,36 @@ OpenROAD, Yosys with read_slang, Verilator, KLayout, Python 3, rumur (for `make 
 
 CI runs `.ci/run`, which installs its Debian packages and calls `make ci`.
 
+### Rebuilding every result
+
+Every result is rebuilt from committed files; nothing in `build/` is needed beforehand. From a
+clean checkout, with `build/` empty (or a link to an empty folder):
+
+    make -j2 signoff                            # about 5.5 hours, 30 GB of memory at its peak
+    make -j2 signoff SIGNOFF_FLAGS=--release    # the same, with the release bars
+
+This builds the layout (`build/flow/6_final.*`), runs the project's checks and the hand-off views
+(`build/handoff/`), and ends with the signoff run (`build/signoff/tge/report.json`), which compares
+the views with `views/` and the figures with `runs/signoff.csv`. Keep the default of 8 threads
+(`FLOW_THREADS`): the layout repeats at a fixed thread count (runs/repeatability.rst), and the
+committed views hold only where it does. A stage is built again only when the content of its inputs
+changes. After a change to the layout, `make views` copies the new small views into `views/`, and
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make report-groups`, `make route-image` and
+`make flow-image` give the run records' worst paths by group and the two layout pictures.
+
 ## Open items
 
 `signoff/pending` is empty.
 
-- Release 1.0 is not made: one whole `make -j2 signoff` from an empty build folder at the commit
-  with the sixth run's views, which must repeat them (`rebuilt`), CI on that commit, `make
-  check-handoff` on that layout and `signoff run --release`.
-- The hand-off LEF keeps the real wires outside the core, and the hand-off SDCs carry the routed
-  clock latency, so `rebuilt` passes only where a rebuild repeats the layout. The sixth run repeated
-  every figure of the fifth up to the end of detailed routing from another checkout folder; the ECO
-  stage has not been run twice on one routed database (runs/repeatability.rst).
-- The ECO routes again from their guides every signal net on a pin with an M2 shape (13,453 nets
-  in the sixth run), and its route takes longer than the detailed route (114.3 minutes against
-  100.0 in the sixth run): with fewer nets the router stopped on pins without access point
-  (DRT-1231) on registers it had not touched.
-- Known weaknesses for the chip team are listed in doc/integration.rst (Known weaknesses).
+- The release run is one build from an empty build folder whose final stage (fill, final report,
+  GDS stream) was built again at 2d67a8c after the stream's fix; no uninterrupted run from an empty
+  build folder was made at 2d67a8c or later (runs/release_1_0.rst).
+- The ECO routes again from their guides every signal net on a pin with an M2 shape (13,453 nets),
+  which takes about as long as the detailed route (85.9 minutes against 102.7 in the release run):
+  with fewer nets the router stopped on pins without access point (DRT-1231) on registers it had
+  not touched.
+- The layout repeats at 8 threads, the default (runs/repeatability.rst); no other thread count was
+  tried.
+- Figures through the macros rest on typical-only views and are estimates, and LVS is by
+  connectivity only (the kit has no LVS deck). These and the other known weaknesses for the chip
+  team are listed in doc/integration.rst (Known weaknesses).
