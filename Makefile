@@ -4,6 +4,8 @@ ROOT := $(CURDIR)
 BUILD := build
 THREADS ?= 8
 SIGNOFF := signoff run signoff/tge.toml
+# the 1.1 GHz speed grade, judged on the same layout
+SIGNOFF_1G1 := signoff run signoff/tge_1g1.toml
 # extra flags of the whole run in 'make signoff', such as --record
 SIGNOFF_FLAGS ?=
 
@@ -14,6 +16,7 @@ all: place
 # checks run on every landing
 ci: test-model test-flow test-ring
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF_1G1) --only lock,design --out $(BUILD)/signoff/ci-grade
 	$(MAKE) check-gates
 	$(MAKE) place
 	$(MAKE) early
@@ -51,10 +54,10 @@ check-xprop: synth
 	bash tests/xprop/run.sh $(BUILD)/xprop $(BUILD)/flow/1_synth.v
 	bash tests/xprop/run.sh $(BUILD)/xprop $(BUILD)/flow/1_synth.v bad
 
-# whole sign-off: the layout to GDS, the project's own checks and the signoff command. The signoff
-# run compares the committed views with those that check-handoff rebuilds, so it follows the checks.
-# Every check runs even when one before it fails, and the signoff run follows in any case; the
-# target then fails if any check failed.
+# whole sign-off: the layout to GDS, the project's own checks and the signoff command for both
+# grades. The signoff runs compare the committed views with those that check-handoff rebuilds, so
+# they follow the checks. Every check runs even when one before it fails, and both signoff runs
+# follow in any case; the target then fails if any of them failed.
 .PHONY: signoff-checks signoff-run
 signoff: SHELL := /bin/bash
 signoff: final
@@ -75,8 +78,10 @@ signoff-checks: final
 	if [ -n "$$failed" ]; then echo "signoff-checks: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff-checks: all passed"
 
+signoff-run: SHELL := /bin/bash
 signoff-run: final
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tge
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tge; base=$$?; \
+	$(SIGNOFF_1G1) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tge_1g1 && exit $$base
 
 -include flow.mk
 -include handoff.mk

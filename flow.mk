@@ -186,6 +186,7 @@ $(FLOW_FINAL_STAMP): | $(FLOW_ECO_STAMP)
 # constraints and taps on the placed design
 early: place
 	signoff run signoff/tge.toml --early $(FLOW_BUILD)/3_place.odb --out $(FLOW_BUILD)/early
+	signoff run signoff/tge_1g1.toml --early $(FLOW_BUILD)/3_place.odb --out $(FLOW_BUILD)/early_1g1
 
 # floorplan and scan targets on the placed design
 check-floorplan: place
