@@ -19,13 +19,13 @@ flow_hash = $(shell (echo '$(2)'; for file in $(1); do echo "$$file"; cat "$$fil
 FLOW_RTL = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
 FLOW_COMMON = flow/settings.tcl flow/scripts/load.tcl flow/scripts/libraries.tcl
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/scripts/synth.tcl flow/scripts/reset_enable_map.v flow/scripts/macro_set.sh \
-  flow/constraints/tge_func.sdc flow/check_macros.py
+  flow/constraints/tge_1g1_func.sdc flow/check_macros.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/scripts/2_1_scan.tcl flow/scripts/2_2_floorplan.tcl \
-  flow/scripts/2_3_pdn.tcl flow/pins/tge.pins flow/constraints/tge_func.sdc
+  flow/scripts/2_3_pdn.tcl flow/pins/tge.pins flow/constraints/tge_1g1_func.sdc
 FLOW_PLACE_INPUTS = $(FLOW_COMMON) flow/scripts/3_1_global_place.tcl flow/scripts/3_2_scan_chains.tcl \
   flow/scripts/3_3_repair_design.tcl flow/scripts/3_4_repair_timing.tcl flow/scripts/mirror.tcl flow/scripts/report.tcl \
-  flow/constraints/tge_func.sdc
-FLOW_ROUTE_COMMON = $(FLOW_COMMON) flow/settings_route.tcl flow/constraints/tge_func.sdc
+  flow/constraints/tge_1g1_func.sdc
+FLOW_ROUTE_COMMON = $(FLOW_COMMON) flow/settings_route.tcl flow/constraints/tge_1g1_func.sdc
 FLOW_CTS_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/4_1_clock_tree.tcl flow/scripts/4_2_macro_clocks.tcl \
   flow/scripts/4_3_repair_timing.tcl flow/scripts/port_registers.tcl flow/scripts/scan_reorder.tcl \
   flow/scripts/clock_slew.tcl flow/scripts/mirror.tcl
@@ -268,12 +268,14 @@ check-clock-slew-fault: cts
 	@echo "check-clock-slew-fault: the check failed on the moved register"
 
 # worst setup and hold path of each group of the design on the final layout, one session a corner,
-# for the run records (reports/groups_CORNER.rpt)
+# for the run records (reports/groups_CORNER.rpt, with the worst paths in full in
+# reports/groups_CORNER_paths.rpt), under either grade's func SDC
+FLOW_GROUPS_SDC ?= tge_1g1_func.sdc
 .PHONY: report-groups
 report-groups: SHELL := /bin/bash
 report-groups: final
 	for corner in slow typical fast; do \
-	  $(FLOW_STAGE_ENV) TGE_CORNERS=$$corner TGE_GROUPS_DB=6_final.odb TGE_GROUPS_SPEF=$(abspath $(FLOW_BUILD))/6_final.spef \
+	  $(FLOW_STAGE_ENV) TGE_CORNERS=$$corner TGE_GROUPS_DB=6_final.odb TGE_GROUPS_SDC=$(FLOW_GROUPS_SDC) TGE_GROUPS_SPEF=$(abspath $(FLOW_BUILD))/6_final.spef \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/scripts/report_groups.tcl \
 	    > $(FLOW_BUILD)/logs/groups_$$corner.log 2>&1 || exit 1; \
 	done

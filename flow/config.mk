@@ -8,7 +8,7 @@ export PLATFORM = asap7
 # sources
 TGE_RTL_DIR ?= $(TGE_ROOT)/rtl
 export VERILOG_FILES = $(TGE_RTL_DIR)/tge_pkg.sv $(filter-out %/tge_pkg.sv,$(sort $(wildcard $(TGE_RTL_DIR)/*.sv)))
-export SDC_FILE = $(TGE_ROOT)/flow/constraints/tge_func.sdc
+export SDC_FILE = $(TGE_ROOT)/flow/constraints/tge_1g1_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # library: slow corner, three threshold voltages, LVT first for flops and clock buffers

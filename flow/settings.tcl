@@ -1,5 +1,11 @@
 # tge flow settings, by stage (um unless named otherwise)
 
+# constraints
+# Every stage closes the layout against the 1.1 GHz grade's func constraints. A layout that meets
+# 0.909 ns with the grade's port budgets also meets tge_func.sdc at 1.0 GHz, which stays tge's own
+# sign-off constraints.
+set flow_sdc tge_1g1_func.sdc
+
 # floorplan
 set floorplan_utilization 0.48
 set floorplan_aspect_ratio 1.4

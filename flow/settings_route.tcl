@@ -37,8 +37,8 @@ set macro_clock_repeater_delay 15.0
 set macro_clock_reach {60.0 90.0 120.0}
 set macro_clock_tolerance 40.0
 
-# registers on port paths within this much of the mean clock arrival (5% of the period)
-set port_register_limit 50.0
+# registers on port paths within this much of the mean clock arrival (5% of the 909 ps period)
+set port_register_limit 45.0
 
 # repair after the tree, slow and fast corners
 set setup_margin 10.0
@@ -46,7 +46,7 @@ set hold_margin 15.0
 
 # global route; detailed routing starts only within 5% of the period
 set routing_adjustment 0.25
-set route_setup_limit 50.0
+set route_setup_limit 45.0
 # slew and capacitance margin (%) of the design repair after timing repair
 set route_slew_margin 10
 # Global-route parasitics read some clock pins up to 10 ps below their extracted slew, so the check

@@ -1,6 +1,6 @@
 # Port buffers, tie cells, slew, capacitance and fanout, then legal placement
 source $::env(TGE_ROOT)/flow/scripts/load.tcl
-load_stage 3_2_scan_chains.odb tge_func.sdc
+load_stage 3_2_scan_chains.odb $flow_sdc
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -1,6 +1,6 @@
 # Setup repair at the slow corner with ideal clocks, then final legal placement
 source $::env(TGE_ROOT)/flow/scripts/load.tcl
-load_stage 3_3_repair_design.odb tge_func.sdc
+load_stage 3_3_repair_design.odb $flow_sdc
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement

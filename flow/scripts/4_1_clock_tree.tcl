@@ -1,7 +1,7 @@
 # Clock trees: core_clk from its west pin, ring_clk in the west, the macros' clock gates held off
 source $::env(TGE_ROOT)/flow/scripts/load.tcl
 source $root/flow/settings_route.tcl
-load_stage 3_place.odb tge_func.sdc
+load_stage 3_place.odb $flow_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

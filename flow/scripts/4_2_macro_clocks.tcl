@@ -2,7 +2,7 @@
 # and pending-table macros near the registers' mean arrival
 source $::env(TGE_ROOT)/flow/scripts/load.tcl
 source $root/flow/settings_route.tcl
-load_stage 4_1_clock_tree.odb tge_func.sdc
+load_stage 4_1_clock_tree.odb $flow_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # The port budgets count from the registers' mean clock arrival, which exists only now, so the
 # constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
-read_sdc $root/flow/constraints/tge_func.sdc
+read_sdc $root/flow/constraints/$flow_sdc
 set_propagated_clock [all_clocks]
 
 # The functional mode holds scan_en low; freed here, the shift paths get hold repair too.

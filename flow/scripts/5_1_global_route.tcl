@@ -8,7 +8,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 
 set ::clock_tree_built 1
-read_sdc $root/flow/constraints/tge_func.sdc
+read_sdc $root/flow/constraints/$flow_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 

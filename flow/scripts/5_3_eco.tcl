@@ -24,7 +24,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # would drop the router's patches that the ECO's route starts from. After the ECO's route the
 # session extracts again for the closing figures only.
 proc extracted_timing {spef} {
-  global corners flow_dir rcx_rules root
+  global corners flow_dir rcx_rules root flow_sdc
   if {$spef eq ""} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
@@ -35,7 +35,7 @@ proc extracted_timing {spef} {
     read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
-  read_sdc $root/flow/constraints/tge_func.sdc
+  read_sdc $root/flow/constraints/$flow_sdc
   set_propagated_clock [all_clocks]
   # The shift paths get hold repair too, as in the stages before.
   unset_case_analysis [get_ports scan_en]

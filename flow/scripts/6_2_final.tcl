@@ -30,7 +30,7 @@ foreach corner $corners {
 }
 
 set ::clock_tree_built 1
-read_sdc $root/flow/constraints/tge_func.sdc
+read_sdc $root/flow/constraints/$flow_sdc
 set_propagated_clock [all_clocks]
 
 # timing

@@ -20,7 +20,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # constraints
 # Clock nets are estimated only once their clocks are propagated, so the constraints come first.
 set ::clock_tree_built 1
-read_sdc $root/flow/constraints/tge_func.sdc
+read_sdc $root/flow/constraints/$flow_sdc
 set_propagated_clock [all_clocks]
 
 # parasitics: extracted once routed, else from the global route, else from the placement

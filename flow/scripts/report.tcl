@@ -1,7 +1,7 @@
 # Placed design: timing at the slow corner with scan flops, clock gates, OCV and uncertainty in,
 # area, threshold-voltage mix and congestion
 source $::env(TGE_ROOT)/flow/scripts/load.tcl
-load_stage 3_place.odb tge_func.sdc
+load_stage 3_place.odb $flow_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
