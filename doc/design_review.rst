@@ -5,7 +5,9 @@ tge design review
 The plan was reviewed before design work by reviewers who had no part in it. They worked concrete
 cases through it and reported only faults that they could show. R1 to R11 are the findings of that
 review and S1 to S5 those of a second review of the revised plan. C1 to C7 came from the first
-routed layout and its sign-off (runs/route_second.rst) and changed the RTL after freeze. Each fix is part of *tge
+routed layout and its sign-off (runs/route_second.rst) and changed the RTL after freeze. F1 and F2
+came from a reading of the released RTL against the documents, with directed simulations beyond the
+bench's own runs, which found no functional fault. Each fix is part of *tge
 specification* and *tge interface*, and the last column names the run or check that covers it.
 
 .. list-table::
@@ -196,3 +198,12 @@ specification* and *tge interface*, and the last column names the run or check t
        (the reset loads either way) and lets the gate open in reset cycles.
      - ``make check-clock-gating`` (share of flops behind a gate, every ungated group with its
        reason), sign-off ``rtl`` and ``gatesim``, ``make check-xprop``
+   * - F1
+     - The interface says that the port outputs are 0 while a reset is asserted. The resets enter
+       through two-flop synchronizers, so for two cycles after ``core_rst_n`` or ``fab_rst_n`` is
+       sampled low a read can still be taken, ``sh_done`` can pulse and ``fab_req_valid`` can stay
+       high.
+     - low
+     - *tge interface*, Resets, states the two cycles and from which edge the outputs are 0.
+     - ``bench run test=core_reset`` and ``test=resets`` (outputs checked from the fourth reset
+       cycle)

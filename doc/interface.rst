@@ -414,8 +414,11 @@ Resets
      - the fabric tracker, return register, request skid and owed credits
      - ``fab_req_valid`` and ``fab_ret_credit`` are 0 and ``fab_ret_valid`` is ignored
 
-Each reset is synchronized in two flops of its own clock, so its clock must run. A reset must last at
-least:
+Each reset is synchronized in two flops of its own clock, so its clock must run. The column "While
+it is asserted" holds from the third rising edge of the reset's clock after the port is sampled low.
+In the two cycles before, the logic still runs: a read request can be taken, ``sh_done`` can pulse,
+``fab_req_valid`` can stay high and a register access can be answered. Whatever such a cycle starts
+is then cleared by the reset like the rest. A reset must last at least:
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +430,7 @@ least:
      - 16 ring periods
      - reaches every node of a ring, neighbours no more than 7 ring periods apart
    * - ``core_rst_n``
-     - 4 ring periods (40 cycles at 1.0 GHz)
+     - 4 ring periods (40 cycles at 1.0 GHz, 44 at 1.1 GHz)
      - may start and end at any time
    * - ``fab_rst_n``
      - 8 cycles

@@ -742,6 +742,49 @@ through 144 nodes). A tile of 512 sectors gathers in 0.51 us. This is why a slot
 T tiles from one GO, so that the ring carries no traffic per tile.
 
 
+Speed grade tge_1g1
+-------------------
+
+The 1.1 GHz grade is the same slice on the same layout: outline, pins and pin order, M7
+reservation, macros and grid are those frozen for ``tge``. Only ``core_clk`` changes, to 909 ps in
+``func`` at SS with the same 5% OCV and the same uncertainties. The cluster and the fabric close at
+the faster clock too, so the port budgets keep their shares of the cycle outside the block. The ring,
+``ring_clk`` and the shift mode are unchanged. Throughput and latency stay in cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Path
+     - tge, 1,000 ps
+     - tge_1g1, 909 ps
+   * - register to register
+     - 970 ps
+     - 879 ps
+   * - ``sh_`` outside, inside (40% outside)
+     - 400 ps, 570 ps
+     - 364 ps, 515 ps
+   * - ``fab_`` outside, inside (55% outside)
+     - 550 ps, 420 ps
+     - 500 ps, 379 ps
+   * - macro to unswizzle, left for wire and buffers
+     - 550 ps
+     - 459 ps
+   * - clock crossings and reset inputs
+     - 1,000 ps
+     - 909 ps
+   * - port registers from the mean clock arrival (5% of the period)
+     - 50 ps
+     - 45 ps
+
+The inside figures subtract the 30 ps setup uncertainty. One layout serves both grades, so the flow
+closes every stage against ``flow/constraints/tge_1g1_func.sdc``. A layout that meets 909 ps with
+the grade's budgets meets ``tge_func.sdc`` too, since every budget of ``tge`` is at least as loose,
+and ``tge_func.sdc`` stays the sign-off constraints of ``tge``. Power and IR drop of the grade are
+taken on the workload run at 909 ps, with the macro power of its limits (3.3, 1.1 and 0.55 mW), so
+the 3% IR limit applies at about 10% more current than for ``tge``.
+
+
 Size
 ====
 
