@@ -1,8 +1,9 @@
 // Address generator: expands one output pixel at a time into sector requests.
 // A pixel arrives in a one-entry buffer and is walked over its taps (r, s) and channel
-// sectors k, k fastest. Every sector takes a fixed four-cycle step: issue, operand select,
-// low half of the pointer add with the bounds check, then the high half with the registered
-// carry.
+// sectors k, k fastest. Every sector takes a fixed four-cycle step: issue, select (counters,
+// positions and the step operand), low half of the pointer add with the bounds check, then the
+// high half with the registered carry. Each phase and each kind of step has its own flag
+// register, so the wide datapath sees only flop-driven enables and selects.
 // Pointers are sector addresses (byte address bits 47:5).
 module tge_agen
   import tge_pkg::*;
@@ -42,13 +43,6 @@ module tge_agen
   localparam int LO_W = 22;
   localparam int HI_W = 21;
 
-  typedef enum logic [1:0] {
-    STEP_SECTOR,
-    STEP_COLUMN,
-    STEP_ROW,
-    STEP_PIXEL
-  } step_t;
-
   // pixel buffer
   logic                buffer_valid;
   logic                buffer_slot;
@@ -57,10 +51,25 @@ module tge_agen
   logic [19:0]         buffer_left;
   logic [9:0]          buffer_sequence;
 
-  // walk state
+  // phase of the four-cycle step, one flag each
   logic                walk_valid;
-  logic [1:0]          phase;
-  step_t               step;
+  logic                phase_issue;
+  logic                phase_select;
+  logic                phase_low;
+  logic                phase_high;
+
+  // kind of step, set at issue
+  logic                step_sector;
+  logic                step_column;
+  logic                step_row;
+  logic                step_pixel;
+
+  // pointer add enables for the low and high phases, and a tap move
+  logic                add_low;
+  logic                add_high;
+  logic                move_tap;
+
+  // walk state
   logic                walk_slot;
   logic [42:0]         tap_pointer;
   logic [42:0]         sector_pointer;
@@ -92,7 +101,7 @@ module tge_agen
 
   logic                issue;
   logic                load_pixel;
-  logic [42:0]         operand_a;
+  logic                walk_ends;
   logic [LO_W:0]       sum_low;
   logic [HI_W-1:0]     sum_high;
   logic                row_inside;
@@ -100,13 +109,15 @@ module tge_agen
   logic [31:0]         sector_mask;
 
   assign pixel_ready = ~buffer_valid;
-  assign issue = walk_valid & (phase == 2'd0) & ~req_valid;
-  assign load_pixel = walk_valid & (phase == 2'd1) & (step == STEP_PIXEL) & buffer_valid;
+  assign issue = phase_issue & ~req_valid;
+  assign load_pixel = phase_select & step_pixel & buffer_valid;
+  assign walk_ends = phase_select & step_pixel & ~buffer_valid;
 
   // split pointer adder
-  assign operand_a = (step == STEP_SECTOR) ? sector_pointer : tap_pointer;
-  assign sum_low = {1'b0, operand_a[LO_W-1:0]} + {1'b0, step_operand[LO_W-1:0]};
-  assign sum_high = operand_a[42:LO_W] + step_operand[42:LO_W] + {{(HI_W-1){1'b0}}, carry};
+  // A column or row step first copies the tap pointer into the sector pointer, so the adder
+  // always reads the sector pointer and needs no operand mux.
+  assign sum_low = {1'b0, sector_pointer[LO_W-1:0]} + {1'b0, step_operand[LO_W-1:0]};
+  assign sum_high = sector_pointer[42:LO_W] + step_operand[42:LO_W] + {{(HI_W-1){1'b0}}, carry};
 
   // tap bounds
   assign row_inside = (row_position >= {16'd0, pixel_halo_h}) & (row_position < {3'd0, pixel_row_limit});
@@ -132,8 +143,10 @@ module tge_agen
     end
   end
 
+  // An empty buffer follows the pixel bus, so pixel_valid, which comes late from the
+  // descriptor's rotation, reaches only buffer_valid and not the 103 data flops.
   always_ff @(posedge clk) begin
-    if (pixel_valid & ~buffer_valid) begin
+    if (~buffer_valid) begin
       buffer_slot <= pixel_slot;
       buffer_origin <= pixel_origin;
       buffer_top <= pixel_top;
@@ -142,34 +155,54 @@ module tge_agen
     end
   end
 
-  // step control
+  // phase control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_valid <= 1'b0;
-      phase <= 2'd0;
-      step <= STEP_PIXEL;
+      phase_issue <= 1'b0;
+      phase_select <= 1'b0;
+      phase_low <= 1'b0;
+      phase_high <= 1'b0;
     end else if (~walk_valid) begin
       if (buffer_valid) begin
         walk_valid <= 1'b1;
-        phase <= 2'd1;
-        step <= STEP_PIXEL;
+        phase_select <= 1'b1;
       end
-    end else if (issue) begin
-      phase <= 2'd1;
-      if (~sector_is_last) begin
-        step <= STEP_SECTOR;
-      end else if (~column_is_last) begin
-        step <= STEP_COLUMN;
-      end else if (~row_is_last) begin
-        step <= STEP_ROW;
-      end else begin
-        step <= STEP_PIXEL;
-      end
-    end else if (phase == 2'd1 && step == STEP_PIXEL && !buffer_valid) begin
+    end else if (walk_ends) begin
       walk_valid <= 1'b0;
-      phase <= 2'd0;
-    end else if (phase != 2'd0) begin
-      phase <= phase + 2'd1;
+      phase_select <= 1'b0;
+    end else begin
+      phase_select <= issue;
+      phase_low <= phase_select;
+      phase_high <= phase_low;
+      phase_issue <= phase_high | (phase_issue & req_valid);
+    end
+  end
+
+  // step kind, chosen at issue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_sector <= 1'b0;
+      step_column <= 1'b0;
+      step_row <= 1'b0;
+      step_pixel <= 1'b1;
+      move_tap <= 1'b0;
+    end else if (issue) begin
+      step_sector <= ~sector_is_last;
+      step_column <= sector_is_last & ~column_is_last;
+      step_row <= sector_is_last & column_is_last & ~row_is_last;
+      step_pixel <= sector_is_last & column_is_last & row_is_last;
+      move_tap <= sector_is_last & ~(column_is_last & row_is_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_low <= 1'b0;
+      add_high <= 1'b0;
+    end else begin
+      add_low <= phase_select & ~step_pixel;
+      add_high <= add_low;
     end
   end
 
@@ -183,22 +216,30 @@ module tge_agen
       row_position <= buffer_top;
       column_position <= buffer_left;
       window_left <= buffer_left;
-      sequence_number <= buffer_sequence;
-    end else if (issue) begin
-      sequence_number <= sequence_number + 10'd1;
-      if (~sector_is_last) begin
+    end else if (phase_select) begin
+      if (step_sector) begin
         k_count <= k_count + 11'd1;
-      end else if (~column_is_last) begin
+      end
+      if (step_column) begin
         k_count <= 11'd0;
         s_count <= s_count + 4'd1;
         column_position <= column_position + {16'd0, pixel_dil_w};
-      end else if (~row_is_last) begin
+      end
+      if (step_row) begin
         k_count <= 11'd0;
         s_count <= 4'd0;
         r_count <= r_count + 4'd1;
         row_position <= row_position + {16'd0, pixel_dil_h};
         column_position <= window_left;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pixel) begin
+      sequence_number <= buffer_sequence;
+    end else if (phase_select) begin
+      sequence_number <= sequence_number + 10'd1;
     end
   end
 
@@ -222,10 +263,10 @@ module tge_agen
 
   // step operand, selected a cycle ahead of the add
   always_ff @(posedge clk) begin
-    if (walk_valid && phase == 2'd1) begin
-      if (step == STEP_SECTOR) begin
+    if (phase_select) begin
+      if (step_sector) begin
         step_operand <= 43'd1;
-      end else if (step == STEP_COLUMN) begin
+      end else if (step_column) begin
         step_operand <= column_step[walk_slot];
       end else begin
         step_operand <= row_step[walk_slot];
@@ -238,15 +279,17 @@ module tge_agen
     if (load_pixel) begin
       tap_pointer <= buffer_origin;
       sector_pointer <= buffer_origin;
-    end else if (walk_valid && phase == 2'd2 && step != STEP_PIXEL) begin
+    end else if (phase_select & move_tap) begin
+      sector_pointer <= tap_pointer;
+    end else if (add_low) begin
       sector_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];
       carry <= sum_low[LO_W];
-      if (step != STEP_SECTOR) begin
+      if (move_tap) begin
         tap_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];
       end
-    end else if (walk_valid && phase == 2'd3 && step != STEP_PIXEL) begin
+    end else if (add_high) begin
       sector_pointer[42:LO_W] <= sum_high;
-      if (step != STEP_SECTOR) begin
+      if (move_tap) begin
         tap_pointer[42:LO_W] <= sum_high;
       end
     end
@@ -254,7 +297,7 @@ module tge_agen
 
   // bounds and loop ends for the next issue
   always_ff @(posedge clk) begin
-    if (walk_valid && phase == 2'd2) begin
+    if (phase_low) begin
       tap_in_bounds <= row_inside & column_inside;
       sector_is_last <= (k_count == pixel_last_sector);
       column_is_last <= (s_count == pixel_last_s);
