@@ -4,7 +4,8 @@
 // positions and the step operand), low half of the pointer add with the bounds check, then the
 // high half with the registered carry. Each phase and each kind of step has its own flag
 // register, so the wide datapath sees only flop-driven enables and selects.
-// Pointers are sector addresses (byte address bits 47:5).
+// Pointers are sector addresses (byte address bits 47:5). The pixel's origin, top, left and
+// sequence number come from the shared bus stage in tge_gather, a cycle after the take.
 module tge_agen
   import tge_pkg::*;
 (
@@ -14,10 +15,10 @@ module tge_agen
   input  logic                 pixel_valid,
   output logic                 pixel_ready,
   input  logic                 pixel_slot,
-  input  logic [42:0]          pixel_origin,
-  input  logic [19:0]          pixel_top,
-  input  logic [19:0]          pixel_left,
-  input  logic [9:0]           pixel_sequence,
+  input  logic [42:0]          staged_origin,
+  input  logic [19:0]          staged_top,
+  input  logic [19:0]          staged_left,
+  input  logic [9:0]           staged_sequence,
 
   input  logic [1:0][42:0]     column_step,
   input  logic [1:0][42:0]     row_step,
@@ -45,6 +46,7 @@ module tge_agen
 
   // pixel buffer
   logic                buffer_valid;
+  logic                buffer_fresh;
   logic                buffer_slot;
   logic [42:0]         buffer_origin;
   logic [19:0]         buffer_top;
@@ -58,13 +60,14 @@ module tge_agen
   logic                phase_low;
   logic                phase_high;
 
-  // kind of step, set at issue
-  logic                step_sector;
-  logic                step_column;
-  logic                step_row;
-  logic                step_pixel;
+  // kind of step, one-cycle pulses in the select phase
+  logic                select_sector;
+  logic                select_column;
+  logic                select_row;
+  logic                select_pixel;
+  logic                select_tap;
 
-  // pointer add enables for the low and high phases, and a tap move
+  // pointer add enables for the low and high phases
   logic                add_low;
   logic                add_high;
   logic                move_tap;
@@ -102,6 +105,10 @@ module tge_agen
   logic                issue;
   logic                load_pixel;
   logic                walk_ends;
+  logic [42:0]         load_origin;
+  logic [19:0]         load_top;
+  logic [19:0]         load_left;
+  logic [9:0]          load_sequence;
   logic [LO_W:0]       sum_low;
   logic [HI_W-1:0]     sum_high;
   logic                row_inside;
@@ -110,8 +117,14 @@ module tge_agen
 
   assign pixel_ready = ~buffer_valid;
   assign issue = phase_issue & ~req_valid;
-  assign load_pixel = phase_select & step_pixel & buffer_valid;
-  assign walk_ends = phase_select & step_pixel & ~buffer_valid;
+  assign load_pixel = select_pixel & buffer_valid;
+  assign walk_ends = select_pixel & ~buffer_valid;
+
+  // A pixel taken in the last cycle is still on the bus stage, not yet in the buffer.
+  assign load_origin = buffer_fresh ? staged_origin : buffer_origin;
+  assign load_top = buffer_fresh ? staged_top : buffer_top;
+  assign load_left = buffer_fresh ? staged_left : buffer_left;
+  assign load_sequence = buffer_fresh ? staged_sequence : buffer_sequence;
 
   // split pointer adder
   // A column or row step first copies the tap pointer into the sector pointer, so the adder
@@ -136,22 +149,29 @@ module tge_agen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
-    end else if (pixel_valid & ~buffer_valid) begin
-      buffer_valid <= 1'b1;
-    end else if (load_pixel) begin
-      buffer_valid <= 1'b0;
+      buffer_fresh <= 1'b0;
+    end else begin
+      buffer_fresh <= pixel_valid & ~buffer_valid;
+      if (pixel_valid & ~buffer_valid) begin
+        buffer_valid <= 1'b1;
+      end else if (load_pixel) begin
+        buffer_valid <= 1'b0;
+      end
     end
   end
 
-  // An empty buffer follows the pixel bus, so pixel_valid, which comes late from the
-  // descriptor's rotation, reaches only buffer_valid and not the 103 data flops.
   always_ff @(posedge clk) begin
-    if (~buffer_valid) begin
+    if (pixel_valid & ~buffer_valid) begin
       buffer_slot <= pixel_slot;
-      buffer_origin <= pixel_origin;
-      buffer_top <= pixel_top;
-      buffer_left <= pixel_left;
-      buffer_sequence <= pixel_sequence;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_fresh) begin
+      buffer_origin <= staged_origin;
+      buffer_top <= staged_top;
+      buffer_left <= staged_left;
+      buffer_sequence <= staged_sequence;
     end
   end
 
@@ -182,17 +202,17 @@ module tge_agen
   // step kind, chosen at issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_sector <= 1'b0;
-      step_column <= 1'b0;
-      step_row <= 1'b0;
-      step_pixel <= 1'b1;
-      move_tap <= 1'b0;
-    end else if (issue) begin
-      step_sector <= ~sector_is_last;
-      step_column <= sector_is_last & ~column_is_last;
-      step_row <= sector_is_last & column_is_last & ~row_is_last;
-      step_pixel <= sector_is_last & column_is_last & row_is_last;
-      move_tap <= sector_is_last & ~(column_is_last & row_is_last);
+      select_sector <= 1'b0;
+      select_column <= 1'b0;
+      select_row <= 1'b0;
+      select_pixel <= 1'b0;
+      select_tap <= 1'b0;
+    end else begin
+      select_sector <= issue & ~sector_is_last;
+      select_column <= issue & sector_is_last & ~column_is_last;
+      select_row <= issue & sector_is_last & column_is_last & ~row_is_last;
+      select_pixel <= (issue & sector_is_last & column_is_last & row_is_last) | (~walk_valid & buffer_valid);
+      select_tap <= issue & sector_is_last & ~(column_is_last & row_is_last);
     end
   end
 
@@ -201,8 +221,14 @@ module tge_agen
       add_low <= 1'b0;
       add_high <= 1'b0;
     end else begin
-      add_low <= phase_select & ~step_pixel;
+      add_low <= phase_select & ~select_pixel;
       add_high <= add_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_select) begin
+      move_tap <= select_tap;
     end
   end
 
@@ -213,19 +239,19 @@ module tge_agen
       r_count <= 4'd0;
       s_count <= 4'd0;
       k_count <= 11'd0;
-      row_position <= buffer_top;
-      column_position <= buffer_left;
-      window_left <= buffer_left;
-    end else if (phase_select) begin
-      if (step_sector) begin
+      row_position <= load_top;
+      column_position <= load_left;
+      window_left <= load_left;
+    end else begin
+      if (select_sector) begin
         k_count <= k_count + 11'd1;
       end
-      if (step_column) begin
+      if (select_column) begin
         k_count <= 11'd0;
         s_count <= s_count + 4'd1;
         column_position <= column_position + {16'd0, pixel_dil_w};
       end
-      if (step_row) begin
+      if (select_row) begin
         k_count <= 11'd0;
         s_count <= 4'd0;
         r_count <= r_count + 4'd1;
@@ -237,7 +263,7 @@ module tge_agen
 
   always_ff @(posedge clk) begin
     if (load_pixel) begin
-      sequence_number <= buffer_sequence;
+      sequence_number <= load_sequence;
     end else if (phase_select) begin
       sequence_number <= sequence_number + 10'd1;
     end
@@ -264,9 +290,9 @@ module tge_agen
   // step operand, selected a cycle ahead of the add
   always_ff @(posedge clk) begin
     if (phase_select) begin
-      if (step_sector) begin
+      if (select_sector) begin
         step_operand <= 43'd1;
-      end else if (step_column) begin
+      end else if (select_column) begin
         step_operand <= column_step[walk_slot];
       end else begin
         step_operand <= row_step[walk_slot];
@@ -277,9 +303,9 @@ module tge_agen
   // pointer halves
   always_ff @(posedge clk) begin
     if (load_pixel) begin
-      tap_pointer <= buffer_origin;
-      sector_pointer <= buffer_origin;
-    end else if (phase_select & move_tap) begin
+      tap_pointer <= load_origin;
+      sector_pointer <= load_origin;
+    end else if (select_tap) begin
       sector_pointer <= tap_pointer;
     end else if (add_low) begin
       sector_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];

@@ -37,6 +37,11 @@ module tge_gather
   logic [19:0]                  pixel_left;
   logic [9:0]                   pixel_sequence;
 
+  logic [42:0]                  staged_origin;
+  logic [19:0]                  staged_top;
+  logic [19:0]                  staged_left;
+  logic [9:0]                   staged_sequence;
+
   logic [1:0][42:0]             column_step;
   logic [1:0][42:0]             row_step;
   logic [1:0][3:0]              last_r;
@@ -95,6 +100,17 @@ module tge_gather
     .done_slot       (done_slot)
   );
 
+  // pixel bus stage
+  // The descriptor's pixel bus is a slot mux behind the hand-off decision. We register it once
+  // here, so that the mux drives one flop and the generators take the pixel a cycle after the
+  // take, with pixel_valid and pixel_slot still direct.
+  always_ff @(posedge clk) begin
+    staged_origin <= pixel_origin;
+    staged_top <= pixel_top;
+    staged_left <= pixel_left;
+    staged_sequence <= pixel_sequence;
+  end
+
   for (genvar agen = 0; agen < NUM_AGEN; agen++) begin : g_agen
     tge_agen u_agen (
       .clk             (clk),
@@ -102,10 +118,10 @@ module tge_gather
       .pixel_valid     (pixel_valid[agen]),
       .pixel_ready     (pixel_ready[agen]),
       .pixel_slot      (pixel_slot),
-      .pixel_origin    (pixel_origin),
-      .pixel_top       (pixel_top),
-      .pixel_left      (pixel_left),
-      .pixel_sequence  (pixel_sequence),
+      .staged_origin   (staged_origin),
+      .staged_top      (staged_top),
+      .staged_left     (staged_left),
+      .staged_sequence (staged_sequence),
       .column_step     (column_step),
       .row_step        (row_step),
       .last_r          (last_r),
