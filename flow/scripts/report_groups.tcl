@@ -31,7 +31,7 @@ set groups {
   "read path (banks, unswizzle, sh_rd_data)" {u_read_front/* u_bank_array/*} {sh_*}
   "fabric request and return" {u_write_path/u_skid/* u_write_path/u_tracker/* u_write_path/u_arrival/*} {fab_*}
   "descriptor and pixel sequencer" {u_gather/u_descriptor/*} {}
-  "generators and stride loop" {u_gather/g_agen*} {}
+  "generators and stride loop" {u_gather/g_agen* u_gather/staged_*} {}
   "pending table, staging and write scheduler" {u_write_path/u_pending/* u_write_path/u_staging/* u_write_path/u_sched/* u_write_path/u_arbiter/*} {}
   "ring node, register bridge and crossings" {u_ring_node/* u_reg_bridge/* u_core_reset/* u_ring_reset/* u_core_ring_reset/* u_fabric_reset/*} {ring_out_*}
 }
@@ -73,7 +73,32 @@ set path_report $flow_dir/reports/groups_${corner}_paths.rpt
 close [open $path_report w]
 puts $report "worst paths by group at $corner, $source parasitics, func ($::env(TGE_GROUPS_SDC)), from $::env(TGE_GROUPS_DB)"
 puts $report [format "%-44s %5s %9s %9s %10s  %s" group check "slack ps" "failing" "TNS ps" "startpoint -> endpoint"]
+# Register endpoints that no group names are reported as a group of their own, so that a new
+# register of a unit outside its group's patterns is still seen.
+set named {}
+foreach {name cell_patterns port_patterns} $groups {
+  lappend named {*}$cell_patterns
+}
+set others {}
+foreach item $endpoints {
+  lassign $item pin_name pin
+  set found 0
+  foreach pattern $named {
+    if {[string match $pattern $pin_name]} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    lappend others [string map {[ \\[ ] \\] * \\* ? \\?} $pin_name]
+  }
+}
+puts "report groups: [llength $others] register endpoints in no group"
+
 set groups [concat [list "whole design" * *] $groups]
+if {[llength $others] > 0} {
+  lappend groups "in no group" $others {}
+}
 foreach {name cell_patterns port_patterns} $groups {
   set pins [group_pins $cell_patterns $port_patterns]
   if {[llength $pins] == 0} {
