@@ -124,12 +124,23 @@ Address generators
 
 Each generator holds one pixel in a buffer and walks another. It walks taps r, then s, and the
 channel sectors k fastest, in the order given in *tge interface*, section Gather result. Every
-sector takes a fixed four-cycle step: issue, the low half of the pointer add, the high half with the
-registered carry, and the bounds check of the next tap. Pointers are sector addresses (byte address
-bits 47 to 5), since the base and the strides are multiples of 32. The 43-bit add of each step is
-split into the same 22- and 21-bit halves, so the loop through the pointer register closes in one
-cycle without a multicycle path. Moving to the next pixel costs the same four cycles when the
-buffer is full, so a generator with work issues exactly one sector every four cycles.
+sector takes a fixed four-cycle step. In the first cycle the sector is issued and the kind of the
+next step (sector, column, row or pixel) is decided. In the second the counters, tap positions and
+sequence number move, the step operand is chosen, and a column or row step copies the tap pointer
+into the sector pointer (a pixel step loads the next pixel). The third cycle adds the low half of
+the pointer with the bounds check of the tap, and the fourth the high half with the registered
+carry. Pointers are sector addresses (byte address bits 47 to 5), since the base and the strides
+are multiples of 32. The adder always reads the sector pointer, and each phase and each kind of
+step has a flag register of its own, so every wide select and enable is driven from a flop. The
+43-bit add of each step is split into the same 22- and 21-bit halves, so the loop through the
+pointer register closes in one cycle without a multicycle path. Moving to the next pixel costs the
+same four cycles when the buffer is full, so a generator with work issues exactly one sector every
+four cycles.
+
+The pixel bus from the sequencers is registered once in the gather unit, and a generator fills its
+buffer from that register a cycle after it takes the pixel. A pixel step in that same cycle reads
+the register directly. The take itself and the buffer's valid flag are unchanged, so the rotation
+of pixels over the generators keeps its cycle timing.
 
 A sector whose tap lies outside H or W is fill-only. It takes a tag and a pending entry but no
 fabric request, and its tag goes straight to the write scheduler. The 10-bit sector sequence number
