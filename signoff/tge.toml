@@ -10,6 +10,13 @@ sdc = ["flow/constraints/tge_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/tge_shift.sdc"]
 
+# In func the chains are idle (scan_en held low), so the core chains keep the shader port's 400 ps.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 # hand-off views of the 1.0 GHz functional mode
 [[rebuilt]]
 committed = "views/tge_func.sdc"

@@ -18,15 +18,8 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
 
-# Scan port budgets are the project's own: the limits give none. In func the chains are idle
-# (scan_en held low), so the core chains keep the shader port's 40% of the period; in shift, 2 ns
-# of the 10 ns period is left to the tester outside.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
+# Scan port budgets are the project's own: the limits give none. In shift, 2 ns of the 10 ns
+# period is left to the tester outside; each grade's func budget is in its own configuration.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
