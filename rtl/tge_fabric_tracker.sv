@@ -17,6 +17,7 @@ module tge_fabric_tracker (
   output logic         stg_wen,
   output logic [5:0]   stg_waddr,
   output logic [255:0] stg_wdata,
+  output logic         return_write,
   output logic         return_valid,
   output logic [5:0]   return_tag,
   input  logic         release_valid,
@@ -35,8 +36,8 @@ module tge_fabric_tracker (
   logic         accepted;
   logic [5:0]   accepted_tag;
   logic         ret_stale;
-  logic         ret_keep;
   logic         ret_drop;
+  logic         dropped;
   logic         release_hit;
   logic [3:0]   bulk_part [8];
   logic [6:0]   bulk_count;
@@ -57,16 +58,20 @@ module tge_fabric_tracker (
     ret_data <= fab_ret_data;
   end
 
-  // A return that meets a core reset is dropped, because its tag turns stale in that cycle.
-  assign ret_stale = stale[ret_tag] | ~core_rst_n;
-  assign ret_keep = ret_valid & ~ret_stale;
-  assign ret_drop = ret_valid & ret_stale;
+  // Every return is written to staging and offered to the arrival queue, and only the queue's
+  // count waits for the stale lookup. A dropped return's entry is never read, because its tag
+  // is blocked until this return and the queue is cleared with the core.
+  assign ret_stale = stale[ret_tag];
 
-  assign stg_wen = ret_keep;
+  assign stg_wen = ret_valid;
   assign stg_waddr = ret_tag;
   assign stg_wdata = ret_data;
-  assign return_valid = ret_keep;
+  assign return_write = ret_valid;
+  assign return_valid = ret_valid & ~ret_stale;
   assign return_tag = ret_tag;
+
+  // A return that meets a core reset is dropped too, because its tag turns stale in that cycle.
+  assign ret_drop = ret_valid & (ret_stale | ~core_rst_n);
 
   // A release in a core reset is left to the bulk credit, which counts its tag already.
   assign release_hit = release_valid & core_rst_n & staged[release_tag];
@@ -109,12 +114,12 @@ module tge_fabric_tracker (
 
         if (!core_rst_n)
           staged[t] <= 1'b0;
-        else if (ret_keep && ret_tag == 6'(t))
+        else if (ret_valid && ret_tag == 6'(t) && !stale[t])
           staged[t] <= 1'b1;
         else if (release_hit && release_tag == 6'(t))
           staged[t] <= 1'b0;
 
-        if (ret_drop && ret_tag == 6'(t))
+        if (ret_valid && ret_tag == 6'(t))
           stale[t] <= 1'b0;
         else if (!core_rst_n && (in_fabric[t] || held_mask[t]))
           stale[t] <= 1'b1;
@@ -152,14 +157,18 @@ module tge_fabric_tracker (
   end
 
   // owed credits
+  // A dropped return is counted from a register, a cycle late, to keep the stale lookup out of
+  // the counter's carry chain.
   assign credit = owed != 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dropped <= 1'b0;
       owed <= '0;
       fab_ret_credit <= 1'b0;
     end else begin
-      owed <= owed + bulk_count + 7'(ret_drop) + 7'(release_hit) - 7'(credit);
+      dropped <= ret_drop;
+      owed <= owed + bulk_count + 7'(dropped) + 7'(release_hit) - 7'(credit);
       fab_ret_credit <= credit;
     end
   end

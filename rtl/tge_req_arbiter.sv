@@ -199,7 +199,8 @@ module tge_req_arbiter #(
   assign push_valid = rst_n & stage_valid & ~stage_fill_only;
   assign push_addr = {stage_request[REQ_ADDR_LSB +: SECTOR_ADDR_W], 5'b00000};
   assign push_tag = stage_tag;
-  assign fill_valid = rst_n & stage_valid & stage_fill_only;
+  // The arrival queue is cleared by the same reset, so its fill push needs no reset term.
+  assign fill_valid = stage_valid & stage_fill_only;
   assign fill_tag = stage_tag;
 
 endmodule

@@ -52,6 +52,7 @@ module tge_write_path #(
   logic         stg_ren;
   logic [5:0]   stg_raddr;
   logic [255:0] stg_rdata;
+  logic         return_write;
   logic         return_valid;
   logic [5:0]   return_tag;
   logic         arrival_valid;
@@ -125,6 +126,7 @@ module tge_write_path #(
     .stg_wen(stg_wen),
     .stg_waddr(stg_waddr),
     .stg_wdata(stg_wdata),
+    .return_write(return_write),
     .return_valid(return_valid),
     .return_tag(return_tag),
     .release_valid(release_valid),
@@ -147,6 +149,7 @@ module tge_write_path #(
   tge_arrival_queue u_arrival (
     .clk(clk),
     .rst_n(rst_n),
+    .return_write(return_write),
     .return_valid(return_valid),
     .return_tag(return_tag),
     .fill_valid(fill_valid),
