@@ -1,7 +1,7 @@
 // Write scheduler. It pops a tag from the arrival queue and reads its staging entry and pending
 // entry together; on the next cycle it merges the fill bytes, swizzles the sector onto its bank
 // pair and loads the write stage, which holds until the bank array accepts it. When the write
-// stage is full, the read is repeated at the same tag instead of holding the macro outputs.
+// stage is full, no new read is issued and the macro outputs hold the sector.
 module tge_write_sched (
   input  logic         clk,
   input  logic         rst_n,
@@ -47,14 +47,16 @@ module tge_write_sched (
   logic         write_slot;
 
   // read issue
+  // While the write stage is full the macros' read clocks stay gated, so their outputs hold the
+  // sector and the read address is always the queue's head register.
   assign read_advance = read_valid & (~wr_valid | wr_accept);
   assign read_hold = read_valid & ~read_advance;
   assign arrival_pop = rst_n & arrival_valid & ~read_hold;
 
-  assign stg_ren = arrival_pop | read_hold;
-  assign stg_raddr = read_hold ? read_tag : arrival_tag;
-  assign pend_ren = stg_ren;
-  assign pend_raddr = stg_raddr;
+  assign stg_ren = arrival_pop;
+  assign stg_raddr = arrival_tag;
+  assign pend_ren = arrival_pop;
+  assign pend_raddr = arrival_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
