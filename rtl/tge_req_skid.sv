@@ -20,29 +20,32 @@ module tge_req_skid (
   logic        tail_valid;
   logic [42:0] tail_addr;
   logic [5:0]  tail_tag;
-  logic        push;
-  logic        pop;
-  logic        load_head;
-  logic        load_tail;
+  logic        push_behind;
+  logic        taken_valid;
+  logic        kept_valid;
+  logic [42:0] taken_addr;
+  logic [5:0]  taken_tag;
+  logic [42:0] kept_addr;
+  logic [5:0]  kept_tag;
 
-  assign push = push_valid & ~tail_valid;
-  assign pop = head_valid & fab_req_ready;
-
-  // head takes the tail first, else the new request
-  assign load_head = pop | ~head_valid;
-  assign load_tail = push & head_valid & ~pop;
+  // next state for either value of fab_req_ready
+  // Everything below comes from registers, so the late fab_req_ready only picks one of two
+  // prepared values at each head and valid flop. An empty head takes the push either way.
+  assign push_behind = push_valid & head_valid & ~tail_valid;
+  assign taken_valid = tail_valid | push_valid;
+  assign kept_valid = head_valid | push_valid;
+  assign taken_addr = tail_valid ? tail_addr : push_addr[47:5];
+  assign taken_tag = tail_valid ? tail_tag : push_tag;
+  assign kept_addr = head_valid ? head_addr : push_addr[47:5];
+  assign kept_tag = head_valid ? head_tag : push_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else begin
-      if (load_head)
-        head_valid <= tail_valid | push;
-      if (load_head)
-        tail_valid <= 1'b0;
-      else if (load_tail)
-        tail_valid <= 1'b1;
+      head_valid <= fab_req_ready ? taken_valid : kept_valid;
+      tail_valid <= ~fab_req_ready & (tail_valid | push_behind);
     end
   end
 
@@ -62,19 +65,14 @@ module tge_req_skid (
 
   tge_clock_gate u_tail_gate (
     .clk(clk),
-    .enable(push_valid & head_valid & ~tail_valid),
+    .enable(push_behind),
     .test_enable(1'b0),
     .gated_clk(tail_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (load_head && tail_valid) begin
-      head_addr <= tail_addr;
-      head_tag <= tail_tag;
-    end else if (load_head) begin
-      head_addr <= push_addr[47:5];
-      head_tag <= push_tag;
-    end
+    head_addr <= fab_req_ready ? taken_addr : kept_addr;
+    head_tag <= fab_req_ready ? taken_tag : kept_tag;
   end
 
   // The tail's gate opens exactly on a push behind a valid head. When the head pops in that
