@@ -34,6 +34,9 @@ module tge_write_sched (
   logic [5:0]   read_tag;
   logic         read_advance;
   logic         read_hold;
+  logic         read_valid_next;
+  logic         write_valid_next;
+  logic         both_full;
   logic [7:0]   pend_row;
   logic [1:0]   pend_sector;
   logic [31:0]  pend_mask;
@@ -48,21 +51,32 @@ module tge_write_sched (
 
   // read issue
   // While the write stage is full the macros' read clocks stay gated, so their outputs hold the
-  // sector and the read address is always the queue's head register.
+  // sector and the read address is always the queue's head register. both_full repeats
+  // read_valid & wr_valid in a register of its own, so that the bank array's late wr_accept
+  // meets one gate on its way to the read enables.
   assign read_advance = read_valid & (~wr_valid | wr_accept);
   assign read_hold = read_valid & ~read_advance;
-  assign arrival_pop = rst_n & arrival_valid & ~read_hold;
+  assign arrival_pop = rst_n & arrival_valid & (~both_full | wr_accept);
 
   assign stg_ren = arrival_pop;
   assign stg_raddr = arrival_tag;
   assign pend_ren = arrival_pop;
   assign pend_raddr = arrival_tag;
 
+  assign read_valid_next = read_hold | arrival_pop;
+  assign write_valid_next = read_advance | (wr_valid & ~wr_accept);
+
+  // stage flags
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       read_valid <= 1'b0;
-    else if (!read_hold)
-      read_valid <= arrival_pop;
+      wr_valid <= 1'b0;
+      both_full <= 1'b0;
+    end else begin
+      read_valid <= read_valid_next;
+      wr_valid <= write_valid_next;
+      both_full <= read_valid_next & write_valid_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -94,16 +108,6 @@ module tge_write_sched (
   end
 
   assign bank_flip = pend_row[2:0] & flip_mask;
-
-  // write stage
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      wr_valid <= 1'b0;
-    else if (read_advance)
-      wr_valid <= 1'b1;
-    else if (wr_accept)
-      wr_valid <= 1'b0;
-  end
 
   // Logical banks 2q and 2q+1 land on physical pair q ^ flip[2:1], and flip[0] swaps the halves.
   always_ff @(posedge clk) begin
