@@ -1,4 +1,6 @@
-// Two-entry request skid at the fabric port, on the fabric reset
+// Two-entry request skid at the fabric port, on the fabric reset. It prepares its next state for
+// both values of fab_req_ready from registers, and the parent picks one with fab_req_ready, so
+// that the late ready meets a single select in front of each head and valid flop.
 module tge_req_skid (
   input  logic        clk,
   input  logic        rst_n,
@@ -6,8 +8,10 @@ module tge_req_skid (
   output logic        push_ready,
   input  logic [47:0] push_addr,
   input  logic [5:0]  push_tag,
+  output logic [50:0] state_taken,
+  output logic [50:0] state_kept,
+  input  logic [50:0] state_next,
   output logic        fab_req_valid,
-  input  logic        fab_req_ready,
   output logic [47:0] fab_req_addr,
   output logic [5:0]  fab_req_tag,
   output logic [1:0]  held_valid,
@@ -21,31 +25,24 @@ module tge_req_skid (
   logic [42:0] tail_addr;
   logic [5:0]  tail_tag;
   logic        push_behind;
-  logic        taken_valid;
-  logic        kept_valid;
-  logic [42:0] taken_addr;
-  logic [5:0]  taken_tag;
-  logic [42:0] kept_addr;
-  logic [5:0]  kept_tag;
 
   // next state for either value of fab_req_ready
-  // Everything below comes from registers, so the late fab_req_ready only picks one of two
-  // prepared values at each head and valid flop. An empty head takes the push either way.
+  // The state is {tail_valid, head_valid, head_tag, head_addr}. A taken head takes the tail, else
+  // the push, and a kept head stays; an empty head takes the push either way.
   assign push_behind = push_valid & head_valid & ~tail_valid;
-  assign taken_valid = tail_valid | push_valid;
-  assign kept_valid = head_valid | push_valid;
-  assign taken_addr = tail_valid ? tail_addr : push_addr[47:5];
-  assign taken_tag = tail_valid ? tail_tag : push_tag;
-  assign kept_addr = head_valid ? head_addr : push_addr[47:5];
-  assign kept_tag = head_valid ? head_tag : push_tag;
+
+  assign state_taken = {1'b0, tail_valid | push_valid,
+                        tail_valid ? {tail_tag, tail_addr} : {push_tag, push_addr[47:5]}};
+  assign state_kept = {tail_valid | push_behind, head_valid | push_valid,
+                       head_valid ? {head_tag, head_addr} : {push_tag, push_addr[47:5]}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else begin
-      head_valid <= fab_req_ready ? taken_valid : kept_valid;
-      tail_valid <= ~fab_req_ready & (tail_valid | push_behind);
+      head_valid <= state_next[49];
+      tail_valid <= state_next[50];
     end
   end
 
@@ -71,8 +68,7 @@ module tge_req_skid (
   );
 
   always_ff @(posedge head_clk) begin
-    head_addr <= fab_req_ready ? taken_addr : kept_addr;
-    head_tag <= fab_req_ready ? taken_tag : kept_tag;
+    {head_tag, head_addr} <= state_next[48:0];
   end
 
   // The tail's gate opens exactly on a push behind a valid head. When the head pops in that

@@ -44,6 +44,9 @@ module tge_write_path #(
   logic [5:0]   push_tag;
   logic         fill_valid;
   logic [5:0]   fill_tag;
+  logic [50:0]  skid_taken;
+  logic [50:0]  skid_kept;
+  logic [50:0]  skid_next;
   logic [1:0]   held_valid;
   logic [11:0]  held_tag;
   logic         stg_wen;
@@ -104,13 +107,19 @@ module tge_write_path #(
     .push_ready(push_ready),
     .push_addr(push_addr),
     .push_tag(push_tag),
+    .state_taken(skid_taken),
+    .state_kept(skid_kept),
+    .state_next(skid_next),
     .fab_req_valid(fab_req_valid),
-    .fab_req_ready(fab_req_ready),
     .fab_req_addr(fab_req_addr),
     .fab_req_tag(fab_req_tag),
     .held_valid(held_valid),
     .held_tag(held_tag)
   );
+
+  // The skid's next state is picked here, where synthesis sees nothing but this select, so that
+  // fab_req_ready stays on the last gate in front of the skid's flops.
+  assign skid_next = fab_req_ready ? skid_taken : skid_kept;
 
   tge_fabric_tracker u_tracker (
     .clk(clk),
