@@ -10,7 +10,8 @@ module tge_req_arbiter #(
   input  logic                                rst_n,
   input  logic [NUM_AGEN-1:0]                 gen_valid,
   output logic [NUM_AGEN-1:0]                 gen_ready,
-  input  logic [NUM_AGEN*tge_pkg::REQ_W-1:0]  gen_request,
+  output logic [NUM_AGEN*NUM_AGEN-1:0]        served_order,
+  input  logic [tge_pkg::REQ_W-1:0]           pick_request,
   output logic                                alloc_valid,
   output logic                                alloc_slot,
   input  logic [63:0]                         tag_blocked,
@@ -61,13 +62,12 @@ module tge_req_arbiter #(
   logic [63:0]          available_after;
   logic                 candidate_valid;
   logic [5:0]           candidate_tag;
-  logic [INDEX_W-1:0]   rr_pointer;
+  logic [NUM_AGEN-1:0]  served_before [NUM_AGEN];
+  logic [NUM_AGEN-1:0]  next_served_before [NUM_AGEN];
+  logic [INDEX_W-1:0]   next_first;
   logic                 pick_found;
   logic [NUM_AGEN-1:0]  pick_onehot;
-  logic [NUM_AGEN-1:0]  upper_valid;
-  logic                 pick_taken;
   logic [INDEX_W-1:0]   pick_index;
-  logic [REQ_W-1:0]     pick_request;
   logic                 grant;
   logic                 stage_valid;
   logic [5:0]           stage_tag;
@@ -76,31 +76,33 @@ module tge_req_arbiter #(
   logic                 stage_advance;
   logic                 stage_open;
 
+  // Place of generator g in the round that starts at generator first
+  function automatic int unsigned turn(input int unsigned first, input int unsigned g);
+    return g >= first ? g - first : g + NUM_AGEN - first;
+  endfunction
+
   // round robin pick, one-hot
-  // Requests at or above the pointer go first, then the rest from the bottom.
+  // served_before[g] holds the generators that come ahead of g in this round, so each pick is
+  // one AND-NOR of the request valids.
   always_comb begin
     for (int g = 0; g < NUM_AGEN; g++)
-      upper_valid[g] = gen_valid[g] && g >= int'(rr_pointer);
-    pick_taken = 1'b0;
-    for (int g = 0; g < NUM_AGEN; g++) begin
-      pick_onehot[g] = 1'b0;
-      if ((|upper_valid ? upper_valid[g] : gen_valid[g]) && !pick_taken) begin
-        pick_onehot[g] = 1'b1;
-        pick_taken = 1'b1;
-      end
-    end
+      pick_onehot[g] = gen_valid[g] & ~|(gen_valid & served_before[g]);
   end
 
   assign pick_found = |gen_valid;
 
   always_comb begin
     pick_index = '0;
-    pick_request = '0;
     for (int g = 0; g < NUM_AGEN; g++) begin
       if (pick_onehot[g])
         pick_index = INDEX_W'(g);
-      pick_request = pick_request | ({REQ_W{pick_onehot[g]}} & gen_request[REQ_W*g +: REQ_W]);
     end
+  end
+
+  // The parent selects the picked request word from served_order.
+  always_comb begin
+    for (int g = 0; g < NUM_AGEN; g++)
+      served_order[NUM_AGEN*g +: NUM_AGEN] = served_before[g];
   end
 
   // grant
@@ -114,11 +116,24 @@ module tge_req_arbiter #(
   assign alloc_valid = grant;
   assign alloc_slot = pick_request[REQ_SLOT_BIT];
 
+  // The next round starts after the granted generator.
+  assign next_first = pick_index == INDEX_W'(NUM_AGEN - 1) ? '0 : pick_index + 1'b1;
+
+  always_comb begin
+    for (int g = 0; g < NUM_AGEN; g++)
+      for (int h = 0; h < NUM_AGEN; h++)
+        next_served_before[g][h] = turn(int'(next_first), h) < turn(int'(next_first), g);
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      rr_pointer <= '0;
-    else if (grant)
-      rr_pointer <= pick_index == INDEX_W'(NUM_AGEN - 1) ? '0 : pick_index + 1'b1;
+    for (int g = 0; g < NUM_AGEN; g++) begin
+      if (!rst_n) begin
+        for (int h = 0; h < NUM_AGEN; h++)
+          served_before[g][h] <= h < g;
+      end else if (grant) begin
+        served_before[g] <= next_served_before[g];
+      end
+    end
   end
 
   // free tags

@@ -30,6 +30,11 @@ module tge_write_path #(
   input  logic                                wr_accept
 );
 
+  import tge_pkg::*;
+
+  logic [NUM_AGEN*NUM_AGEN-1:0] served_order;
+  logic [NUM_AGEN-1:0]          request_pick;
+  logic [REQ_W-1:0]             pick_request;
   logic [63:0]  tag_blocked;
   logic [5:0]   done_tag;
   logic         pend_wen;
@@ -65,6 +70,17 @@ module tge_write_path #(
   logic [5:0]   release_tag;
 
   // tags and requests
+  // The arbiter's round robin pick is repeated here for the 89-bit request select. Both copies
+  // read the same registers and valids, and this one is placed by the generators' request words
+  // instead of by the tag logic in the middle of the south edge.
+  always_comb begin
+    pick_request = '0;
+    for (int g = 0; g < NUM_AGEN; g++) begin
+      request_pick[g] = gen_valid[g] & ~|(gen_valid & served_order[NUM_AGEN*g +: NUM_AGEN]);
+      pick_request = pick_request | ({REQ_W{request_pick[g]}} & gen_request[REQ_W*g +: REQ_W]);
+    end
+  end
+
   tge_req_arbiter #(
     .NUM_AGEN(NUM_AGEN)
   ) u_arbiter (
@@ -72,7 +88,8 @@ module tge_write_path #(
     .rst_n(rst_n),
     .gen_valid(gen_valid),
     .gen_ready(gen_ready),
-    .gen_request(gen_request),
+    .served_order(served_order),
+    .pick_request(pick_request),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .tag_blocked(tag_blocked),
