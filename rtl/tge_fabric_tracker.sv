@@ -78,14 +78,10 @@ module tge_fabric_tracker (
 
   // Register the fabric's accept before it reaches the 64 tag flags, so fab_req_ready
   // meets one gate and a flop. The accepted tag counts as held until its flag is set.
+  // No reset: the skid's head is empty from the first cycle of a fabric reset, so accepted is
+  // clear from the second, and the tag flags are held in reset for longer than that.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      accepted <= 1'b0;
-    else
-      accepted <= accept_valid;
-  end
-
-  always_ff @(posedge clk) begin
+    accepted <= accept_valid;
     accepted_tag <= accept_tag;
   end
 

@@ -8,9 +8,9 @@ module tge_req_skid (
   output logic        push_ready,
   input  logic [47:0] push_addr,
   input  logic [5:0]  push_tag,
-  output logic [50:0] state_taken,
-  output logic [50:0] state_kept,
-  input  logic [50:0] state_next,
+  output logic [51:0] state_taken,
+  output logic [51:0] state_kept,
+  input  logic [51:0] state_next,
   output logic        fab_req_valid,
   output logic [47:0] fab_req_addr,
   output logic [5:0]  fab_req_tag,
@@ -24,26 +24,30 @@ module tge_req_skid (
   logic        tail_valid;
   logic [42:0] tail_addr;
   logic [5:0]  tail_tag;
+  logic        offer_empty;
   logic        push_behind;
+  logic        taken_valid;
+  logic        kept_valid;
 
   // next state for either value of fab_req_ready
-  // The state is {tail_valid, head_valid, head_tag, head_addr}. A taken head takes the tail, else
-  // the push, and a kept head stays; an empty head takes the push either way.
+  // The state is {offer_empty, tail_valid, head_valid, head_tag, head_addr}. A taken head takes
+  // the tail, else the push, and a kept head stays; an empty head takes the push either way. The
+  // reset is folded in here, so that the select is the only gate in front of the valid flops.
   assign push_behind = push_valid & head_valid & ~tail_valid;
+  assign taken_valid = rst_n & (tail_valid | push_valid);
+  assign kept_valid = rst_n & (head_valid | push_valid);
 
-  assign state_taken = {1'b0, tail_valid | push_valid,
+  assign state_taken = {~taken_valid, 1'b0, taken_valid,
                         tail_valid ? {tail_tag, tail_addr} : {push_tag, push_addr[47:5]}};
-  assign state_kept = {tail_valid | push_behind, head_valid | push_valid,
+  assign state_kept = {~kept_valid, rst_n & (tail_valid | push_behind), kept_valid,
                        head_valid ? {head_tag, head_addr} : {push_tag, push_addr[47:5]}};
 
+  // The port's valid has a flop of its own, so that head_valid's fan-out into the next state does
+  // not load it. It is stored inverted, because the flops have only an inverted output.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
-    end else begin
-      head_valid <= state_next[49];
-      tail_valid <= state_next[50];
-    end
+    offer_empty <= state_next[51];
+    tail_valid <= state_next[50];
+    head_valid <= state_next[49];
   end
 
   // request registers
@@ -79,7 +83,7 @@ module tge_req_skid (
   end
 
   assign push_ready = ~tail_valid;
-  assign fab_req_valid = head_valid;
+  assign fab_req_valid = ~offer_empty;
   assign fab_req_addr = {head_addr, 5'b00000};
   assign fab_req_tag = head_tag;
   assign held_valid = {tail_valid, head_valid};

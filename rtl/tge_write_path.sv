@@ -49,9 +49,9 @@ module tge_write_path #(
   logic [5:0]   push_tag;
   logic         fill_valid;
   logic [5:0]   fill_tag;
-  logic [50:0]  skid_taken;
-  logic [50:0]  skid_kept;
-  logic [50:0]  skid_next;
+  logic [51:0]  skid_taken;
+  logic [51:0]  skid_kept;
+  logic [51:0]  skid_next;
   logic [1:0]   held_valid;
   logic [11:0]  held_tag;
   logic         stg_wen;
@@ -145,7 +145,7 @@ module tge_write_path #(
     .fab_ret_valid(fab_ret_valid),
     .fab_ret_tag(fab_ret_tag),
     .fab_ret_data(fab_ret_data),
-    .accept_valid(fab_req_valid & fab_req_ready),
+    .accept_valid(held_valid[0] & fab_req_ready),
     .accept_tag(fab_req_tag),
     .held_valid(held_valid),
     .held_tag(held_tag),
