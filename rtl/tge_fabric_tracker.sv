@@ -26,6 +26,7 @@ module tge_fabric_tracker (
   output logic         fab_ret_credit
 );
 
+  logic         core_in_reset;
   logic         ret_valid;
   logic [5:0]   ret_tag;
   logic [255:0] ret_data;
@@ -44,6 +45,14 @@ module tge_fabric_tracker (
   logic [6:0]   bulk_sum;
   logic [6:0]   owed;
   logic         credit;
+
+  // The core reset is taken through a register of its own, because the core's reset net arrives
+  // late. Every step below sees it one cycle late at both ends, which is safe: in the first cycle
+  // after the core reset every tag outside tge is still stale, since no new request can reach the
+  // fabric that early.
+  always_ff @(posedge clk) begin
+    core_in_reset <= ~core_rst_n;
+  end
 
   // return register
   always_ff @(posedge clk) begin
@@ -71,10 +80,10 @@ module tge_fabric_tracker (
   assign return_tag = ret_tag;
 
   // A return that meets a core reset is dropped too, because its tag turns stale in that cycle.
-  assign ret_drop = ret_valid & (ret_stale | ~core_rst_n);
+  assign ret_drop = ret_valid & (ret_stale | core_in_reset);
 
   // A release in a core reset is left to the bulk credit, which counts its tag already.
-  assign release_hit = release_valid & core_rst_n & staged[release_tag];
+  assign release_hit = release_valid & ~core_in_reset & staged[release_tag];
 
   // Register the fabric's accept before it reaches the 64 tag flags, so fab_req_ready
   // meets one gate and a flop. The accepted tag counts as held until its flag is set.
@@ -108,7 +117,7 @@ module tge_fabric_tracker (
         else if (accepted && accepted_tag == 6'(t))
           in_fabric[t] <= 1'b1;
 
-        if (!core_rst_n)
+        if (core_in_reset)
           staged[t] <= 1'b0;
         else if (ret_valid && ret_tag == 6'(t) && !stale[t])
           staged[t] <= 1'b1;
@@ -117,7 +126,7 @@ module tge_fabric_tracker (
 
         if (ret_valid && ret_tag == 6'(t))
           stale[t] <= 1'b0;
-        else if (!core_rst_n && (in_fabric[t] || held_mask[t]))
+        else if (core_in_reset && (in_fabric[t] || held_mask[t]))
           stale[t] <= 1'b1;
       end
     end
@@ -141,7 +150,7 @@ module tge_fabric_tracker (
       bulk_count <= '0;
     end else begin
       for (int g = 0; g < 8; g++)
-        bulk_part[g] <= core_rst_n ? 4'd0 : ones_count(staged[8*g +: 8]);
+        bulk_part[g] <= core_in_reset ? ones_count(staged[8*g +: 8]) : 4'd0;
       bulk_count <= bulk_sum;
     end
   end

@@ -109,7 +109,9 @@ module tge_req_arbiter #(
   assign stage_fill_only = stage_request[REQ_FILL_ONLY_BIT];
   assign stage_advance = stage_valid & (stage_fill_only | push_ready);
   assign stage_open = ~stage_valid | stage_advance;
-  assign grant = rst_n & pick_found & candidate_valid & stage_open;
+  // No reset term: the generators, the descriptor and every register that a grant loads here are
+  // cleared by the same reset in the same cycle, and the reset net arrives late.
+  assign grant = pick_found & candidate_valid & stage_open;
 
   assign gen_ready = {NUM_AGEN{grant}} & pick_onehot;
 

@@ -53,10 +53,11 @@ module tge_write_sched (
   // While the write stage is full the macros' read clocks stay gated, so their outputs hold the
   // sector and the read address is always the queue's head register. both_full repeats
   // read_valid & wr_valid in a register of its own, so that the bank array's late wr_accept
-  // meets one gate on its way to the read enables.
+  // meets one gate on its way to the read enables. A pop in the first cycle of a core reset only
+  // reads the macros, since the queue and the stage flags are cleared in that cycle.
   assign read_advance = read_valid & (~wr_valid | wr_accept);
   assign read_hold = read_valid & ~read_advance;
-  assign arrival_pop = rst_n & arrival_valid & (~both_full | wr_accept);
+  assign arrival_pop = arrival_valid & (~both_full | wr_accept);
 
   assign stg_ren = arrival_pop;
   assign stg_raddr = arrival_tag;
