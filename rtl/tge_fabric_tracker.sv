@@ -33,6 +33,8 @@ module tge_fabric_tracker (
   logic [63:0]  in_fabric;
   logic [63:0]  staged;
   logic [63:0]  stale;
+  logic [1:0]   skid_valid;
+  logic [11:0]  skid_tag;
   logic [63:0]  held_mask;
   logic         accepted;
   logic [5:0]   accepted_tag;
@@ -94,12 +96,26 @@ module tge_fabric_tracker (
     accepted_tag <= accept_tag;
   end
 
+  // The skid's tags are copied into registers here, a cycle late, so that the skid's head stays by
+  // the port and the ready pin instead of being drawn to these decoders. No tag enters the skid
+  // while the core is in reset, and a tag that leaves it is covered by accepted and then in_fabric.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      skid_valid <= '0;
+    else
+      skid_valid <= held_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    skid_tag <= held_tag;
+  end
+
   // tag flags
   always_comb begin
     held_mask = '0;
     for (int entry = 0; entry < 2; entry++) begin
-      if (held_valid[entry])
-        held_mask[held_tag[6*entry +: 6]] = 1'b1;
+      if (skid_valid[entry])
+        held_mask[skid_tag[6*entry +: 6]] = 1'b1;
     end
     if (accepted)
       held_mask[accepted_tag] = 1'b1;
