@@ -55,6 +55,7 @@ module tge_req_arbiter #(
   endfunction
 
   logic [63:0]          tag_free;
+  logic                 tags_clear;
   logic [63:0]          tag_available;
   logic                 granted;
   logic [63:0]          granted_onehot;
@@ -148,8 +149,16 @@ module tge_req_arbiter #(
       granted <= grant;
   end
 
+  // The free vector is cleared from a register of its own, one cycle behind the core reset at both
+  // ends, because the reset net reaches these 64 flops late. The candidate registers are cleared
+  // by the core reset itself, and no tag is granted or done in the first cycle after it, so the
+  // shift is never seen.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    tags_clear <= ~rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tags_clear) begin
       tag_free <= '1;
     end else begin
       for (int t = 0; t < 64; t++) begin
