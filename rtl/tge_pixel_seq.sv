@@ -1,8 +1,9 @@
 // Pixel sequencer of one descriptor slot: walks the output pixels (n, p, q), q fastest.
-// On a launch it first runs a setup sequence that derives the step deltas and the start
-// pointers by shift and add (Horner order, one multiplier bit per three-cycle step), all
-// through one 43-bit adder split into halves with a registered carry. While walking, the
-// same adder advances the pixel pointer, so a pixel can be taken at most every second cycle.
+// On a launch it first runs a setup sequence of 16 operations that derives the step deltas and the
+// start pointers by shift and add (Horner order, one multiplier bit per three-cycle step: select the
+// term, add the low half, add the high half on a registered carry). While walking, the low halves of
+// the three next pointers are added in parallel and the high half of the chosen one a cycle later,
+// so a pixel can be taken at most every second cycle.
 module tge_pixel_seq (
   input  logic              clk,
   input  logic              rst_n,
@@ -58,6 +59,12 @@ module tge_pixel_seq (
   } seq_state_t;
 
   typedef enum logic [1:0] {
+    SETUP_TERM,
+    SETUP_LOW,
+    SETUP_HIGH
+  } setup_phase_t;
+
+  typedef enum logic [1:0] {
     ADVANCE_COLUMN,
     ADVANCE_ROW,
     ADVANCE_IMAGE,
@@ -66,17 +73,18 @@ module tge_pixel_seq (
 
   seq_state_t          state;
   advance_t            advance;
+  advance_t            advance_held;
 
-  // setup sequence state
-  logic [3:0]          setup_op;
-  logic [3:0]          bit_index;
+  // setup sequence state, one bit of setup_op for each operation
+  logic [15:0]         setup_op;
+  setup_phase_t        setup_phase;
   logic                final_add;
-  logic [1:0]          setup_phase;
+  logic [3:0]          bits_left;
+  logic [15:0]         multiplier;
   logic [42:0]         setup_term;
   logic                setup_carry_in;
   logic [42:0]         accumulator;
-  logic                shift_bit;
-  logic                carry;
+  logic                setup_carry;
 
   // derived values
   logic [42:0]         pixel_column_step;
@@ -89,6 +97,8 @@ module tge_pixel_seq (
   logic [9:0]          sequence_step;
   logic [17:0]         column_wrap_limit;
   logic [17:0]         row_wrap_limit;
+  logic [18:0]         column_threshold;
+  logic [18:0]         row_threshold;
   logic [15:0]         last_image;
 
   // walk state
@@ -96,177 +106,144 @@ module tge_pixel_seq (
   logic [15:0]         image_index;
   logic [15:0]         remaining;
   logic                advance_high;
+  logic                carry;
+  logic [HI_W-1:0]     high_pointer;
+  logic [HI_W-1:0]     high_step;
 
-  // setup operation decode
-  logic [15:0]         multiplier;
-  logic [42:0]         multiplicand;
-  logic [42:0]         addend;
-  logic                subtract;
-  logic [3:0]          next_msb;
-  logic                multiplier_bit;
+  // operation decode
+  logic [15:0]         next_op;
+  logic [15:0]         next_multiplier;
+  logic [3:0]          next_last_bit;
+  logic [42:0]         op_operand;
+  logic [42:0]         op_addend;
+  logic                op_subtract;
 
-  logic [10:0]         channel_sectors_last;
-  logic [11:0]         channel_sectors;
+  logic [10:0]         sector_groups;
+  logic                tail_empty;
   logic [3:0]          last_r;
   logic [3:0]          last_s;
 
-  logic [42:0]         adder_a;
-  logic [42:0]         adder_b;
-  logic                adder_carry_in;
-  logic [LO_W:0]       sum_low;
-  logic [HI_W-1:0]     sum_high;
+  logic                setup_done;
+  logic [LO_W:0]       setup_low;
+  logic [HI_W-1:0]     setup_high;
   logic [42:0]         op_result;
+
+  logic [LO_W:0]       column_low;
+  logic [LO_W:0]       row_low;
+  logic [LO_W:0]       image_low;
+  logic [LO_W:0]       walk_low;
+  logic [HI_W-1:0]     walk_high;
   logic                take;
   logic                column_wraps;
   logic                row_wraps;
   logic                image_wraps;
+  advance_t            next_advance;
 
-  assign channel_sectors_last = 11'((size_c - 16'd1) >> 5);
-  assign channel_sectors = {1'b0, channel_sectors_last} + 12'd1;
   assign last_r = window_r - 4'd1;
   assign last_s = window_s - 4'd1;
 
   assign take = pixel_take & pixel_valid;
   assign pixel_origin = pixel_pointer;
 
-  // setup operations
-  always_comb begin
-    multiplier = 16'd0;
-    multiplicand = 43'd0;
-    addend = 43'd0;
-    subtract = 1'b0;
-    case (setup_op)
-      4'd0: begin
-        multiplier = {12'd0, dil_w};
-        multiplicand = stride_w;
-      end
-      4'd1: begin
-        multiplier = {12'd0, conv_stride_w};
-        multiplicand = stride_w;
-      end
-      4'd2: begin
-        multiplier = {12'd0, conv_stride_h};
-        multiplicand = stride_h;
-      end
-      4'd3: begin
-        multiplier = {12'd0, dil_h};
-        multiplicand = stride_h;
-      end
-      4'd4: begin
-        multiplier = {12'd0, last_s};
-        multiplicand = column_step;
-        subtract = 1'b1;
-        addend = row_step;
-      end
-      4'd5: begin
-        multiplier = {12'd0, halo_h};
-        multiplicand = stride_h;
-        subtract = 1'b1;
-        addend = base;
-      end
-      4'd6: begin
-        multiplier = {12'd0, halo_w};
-        multiplicand = stride_w;
-        subtract = 1'b1;
-        addend = image_origin;
-      end
-      4'd7: begin
-        multiplier = start_n;
-        multiplicand = stride_n;
-        addend = image_origin;
-      end
-      4'd8: begin
-        multiplier = start_p;
-        multiplicand = pixel_row_step;
-        addend = image_pointer;
-      end
-      4'd9: begin
-        multiplier = start_q;
-        multiplicand = pixel_column_step;
-        addend = row_pointer;
-      end
-      4'd10: begin
-        multiplier = {12'd0, conv_stride_h};
-        multiplicand = {27'd0, start_p};
-      end
-      4'd11: begin
-        multiplier = {12'd0, conv_stride_w};
-        multiplicand = {27'd0, start_q};
-      end
-      4'd12: begin
-        multiplier = {12'd0, last_r};
-        multiplicand = {39'd0, dil_h};
-        addend = {39'd0, conv_stride_h};
-      end
-      4'd13: begin
-        multiplier = {12'd0, last_s};
-        multiplicand = {39'd0, dil_w};
-        addend = {39'd0, conv_stride_w};
-      end
-      4'd14: begin
-        multiplier = {12'd0, window_s};
-        multiplicand = {39'd0, window_r};
-      end
-      default: begin
-        multiplier = {8'd0, sequence_step[7:0]};
-        multiplicand = {31'd0, channel_sectors};
-      end
-    endcase
-  end
+  // Setup operations, each result = addend + multiplier * multiplicand, or the addend less the
+  // product where op_subtract is set:
+  //   0  sequence_step      = window_s * window_r
+  //   1  column_step        = dil_w * stride_w
+  //   2  pixel_column_step  = conv_stride_w * stride_w
+  //   3  pixel_row_step     = conv_stride_h * stride_h
+  //   4  row_step           = dil_h * stride_h
+  //   5  row_step           = row_step - last_s * column_step
+  //   6  image_origin       = base - halo_h * stride_h
+  //   7  image_origin       = image_origin - halo_w * stride_w
+  //   8  image_pointer      = image_origin + start_n * stride_n
+  //   9  row_pointer        = image_pointer + start_p * pixel_row_step
+  //   10 pixel_pointer      = row_pointer + start_q * pixel_column_step
+  //   11 pixel_top          = conv_stride_h * start_p
+  //   12 pixel_left         = conv_stride_w * start_q
+  //   13 row_extent         = conv_stride_h + last_r * dil_h
+  //   14 column_extent      = conv_stride_w + last_s * dil_w
+  //   15 sequence_step      = sequence_step + sequence_step * last_sector
+  // The multiplier of the next operation is loaded in the final add of this one, left aligned,
+  // which is why no operation's multiplier is the result of the one before it.
+  assign next_op = {setup_op[14:0], 1'b0};
 
-  assign multiplier_bit = multiplier[bit_index];
+  assign next_multiplier = ({16{next_op[1]}} & {dil_w, 12'd0})
+                         | ({16{next_op[2] | next_op[12]}} & {conv_stride_w, 12'd0})
+                         | ({16{next_op[3] | next_op[11]}} & {conv_stride_h, 12'd0})
+                         | ({16{next_op[4]}} & {dil_h, 12'd0})
+                         | ({16{next_op[5] | next_op[14]}} & {last_s, 12'd0})
+                         | ({16{next_op[6]}} & {halo_h, 12'd0})
+                         | ({16{next_op[7]}} & {halo_w, 12'd0})
+                         | ({16{next_op[8]}} & start_n)
+                         | ({16{next_op[9]}} & start_p)
+                         | ({16{next_op[10]}} & start_q)
+                         | ({16{next_op[13]}} & {last_r, 12'd0})
+                         | ({16{next_op[15]}} & {sequence_step[7:0], 8'd0});
 
   always_comb begin
-    case (setup_op)
-      4'd6,
-      4'd7,
-      4'd8: next_msb = 4'd15;
-      4'd14: next_msb = 4'd7;
-      default: next_msb = 4'd3;
-    endcase
-  end
-
-  // shared split adder
-  always_comb begin
-    adder_a = 43'd0;
-    adder_b = 43'd0;
-    adder_carry_in = 1'b0;
-    if (state == SEQ_SETUP) begin
-      adder_b = setup_term;
-      adder_carry_in = setup_carry_in;
-      if (final_add) begin
-        adder_a = accumulator;
-      end else begin
-        adder_a = {accumulator[41:LO_W], shift_bit, accumulator[LO_W-2:0], 1'b0};
-      end
+    if (next_op[8] || next_op[9] || next_op[10]) begin
+      next_last_bit = 4'd15;
+    end else if (next_op[15]) begin
+      next_last_bit = 4'd7;
     end else begin
-      case (advance)
-        ADVANCE_COLUMN: begin
-          adder_a = pixel_pointer;
-          adder_b = pixel_column_step;
-        end
-        ADVANCE_ROW: begin
-          adder_a = row_pointer;
-          adder_b = pixel_row_step;
-        end
-        ADVANCE_IMAGE: begin
-          adder_a = image_pointer;
-          adder_b = stride_n;
-        end
-        default: begin
-          adder_a = image_origin;
-        end
-      endcase
+      next_last_bit = 4'd3;
     end
   end
 
-  assign sum_low = {1'b0, adder_a[LO_W-1:0]} + {1'b0, adder_b[LO_W-1:0]} + {{LO_W{1'b0}}, adder_carry_in};
-  assign sum_high = adder_a[42:LO_W] + adder_b[42:LO_W] + {{(HI_W-1){1'b0}}, carry};
-  assign op_result = {sum_high, accumulator[LO_W-1:0]};
+  // A subtracted term is the complement of the multiplicand with a carry in.
+  assign op_operand = ({43{setup_op[0]}} & {39'd0, window_r})
+                    | ({43{setup_op[1] | setup_op[2]}} & stride_w)
+                    | ({43{setup_op[3] | setup_op[4]}} & stride_h)
+                    | ({43{setup_op[5]}} & ~column_step)
+                    | ({43{setup_op[6]}} & ~stride_h)
+                    | ({43{setup_op[7]}} & ~stride_w)
+                    | ({43{setup_op[8]}} & stride_n)
+                    | ({43{setup_op[9]}} & pixel_row_step)
+                    | ({43{setup_op[10]}} & pixel_column_step)
+                    | ({43{setup_op[11]}} & {27'd0, start_p})
+                    | ({43{setup_op[12]}} & {27'd0, start_q})
+                    | ({43{setup_op[13]}} & {39'd0, dil_h})
+                    | ({43{setup_op[14]}} & {39'd0, dil_w})
+                    | ({43{setup_op[15]}} & {32'd0, last_sector});
 
-  // wrap tests for the next advance
-  assign column_wraps = ({1'b0, pixel_left} + {13'd0, column_extent}) >= {3'd0, column_wrap_limit};
-  assign row_wraps = ({1'b0, pixel_top} + {13'd0, row_extent}) >= {3'd0, row_wrap_limit};
+  assign op_addend = ({43{setup_op[5]}} & row_step)
+                   | ({43{setup_op[6]}} & base)
+                   | ({43{setup_op[7] | setup_op[8]}} & image_origin)
+                   | ({43{setup_op[9]}} & image_pointer)
+                   | ({43{setup_op[10]}} & row_pointer)
+                   | ({43{setup_op[13]}} & {39'd0, conv_stride_h})
+                   | ({43{setup_op[14]}} & {39'd0, conv_stride_w})
+                   | ({43{setup_op[15]}} & {33'd0, sequence_step});
+
+  assign op_subtract = setup_op[5] | setup_op[6] | setup_op[7];
+
+  // setup adder halves
+  assign setup_low = {1'b0, accumulator[LO_W-1:0]} + {1'b0, setup_term[LO_W-1:0]}
+                   + {{LO_W{1'b0}}, setup_carry_in};
+  assign setup_high = accumulator[42:LO_W] + setup_term[42:LO_W] + {{(HI_W-1){1'b0}}, setup_carry};
+  assign op_result = {setup_high, accumulator[LO_W-1:0]};
+  assign setup_done = (state == SEQ_SETUP) && (setup_phase == SETUP_HIGH) && final_add;
+
+  // walk adders: the low halves of every next pointer, the high half of the chosen one
+  assign column_low = {1'b0, pixel_pointer[LO_W-1:0]} + {1'b0, pixel_column_step[LO_W-1:0]};
+  assign row_low = {1'b0, row_pointer[LO_W-1:0]} + {1'b0, pixel_row_step[LO_W-1:0]};
+  assign image_low = {1'b0, image_pointer[LO_W-1:0]} + {1'b0, stride_n[LO_W-1:0]};
+
+  always_comb begin
+    case (advance)
+      ADVANCE_COLUMN: walk_low = column_low;
+      ADVANCE_ROW: walk_low = row_low;
+      ADVANCE_IMAGE: walk_low = image_low;
+      default: walk_low = {1'b0, image_origin[LO_W-1:0]};
+    endcase
+  end
+
+  assign walk_high = high_pointer + high_step + {{(HI_W-1){1'b0}}, carry};
+
+  // Wrap tests for the next advance: left + extent >= limit, compared as left >= limit - extent,
+  // where a negative difference always wraps.
+  assign column_wraps = column_threshold[18] | ({1'b0, pixel_left} >= {3'd0, column_threshold[17:0]});
+  assign row_wraps = row_threshold[18] | ({1'b0, pixel_top} >= {3'd0, row_threshold[17:0]});
   assign image_wraps = (image_index >= last_image);
 
   // sequencer state
@@ -284,7 +261,7 @@ module tge_pixel_seq (
       pixel_valid <= 1'b0;
       advance_high <= 1'b0;
     end else begin
-      if (state == SEQ_SETUP && setup_phase == 2'd2 && final_add && setup_op == 4'd15) begin
+      if (setup_done && setup_op[15]) begin
         state <= SEQ_PRIME;
       end else if (state == SEQ_PRIME) begin
         state <= SEQ_WALK;
@@ -310,72 +287,96 @@ module tge_pixel_seq (
   // setup sequence
   always_ff @(posedge clk) begin
     if (launch) begin
-      setup_op <= 4'd0;
-      bit_index <= 4'd3;
+      setup_op <= 16'd1;
+      setup_phase <= SETUP_TERM;
       final_add <= 1'b0;
-      setup_phase <= 2'd0;
+      bits_left <= 4'd3;
+      multiplier <= {window_s, 12'd0};
       accumulator <= 43'd0;
       last_image <= size_n - 16'd1;
-      last_sector <= channel_sectors_last;
+      sector_groups <= size_c[15:5];
+      tail_empty <= (size_c[4:0] == 5'd0);
       row_limit <= {1'b0, size_h} + {13'd0, halo_h};
       column_limit <= {1'b0, size_w} + {13'd0, halo_w};
       row_wrap_limit <= {2'b0, size_h} + {13'd0, halo_h, 1'b0};
       column_wrap_limit <= {2'b0, size_w} + {13'd0, halo_w, 1'b0};
     end else if (state == SEQ_SETUP) begin
-      if (setup_phase == 2'd0) begin
-        setup_term <= 43'd0;
-        setup_carry_in <= 1'b0;
-        if (final_add) begin
-          setup_term <= addend;
-        end else if (multiplier_bit) begin
-          setup_term <= subtract ? ~multiplicand : multiplicand;
-          setup_carry_in <= subtract;
-        end
-        setup_phase <= 2'd1;
-      end else if (setup_phase == 2'd1) begin
-        accumulator[LO_W-1:0] <= sum_low[LO_W-1:0];
-        carry <= sum_low[LO_W];
-        shift_bit <= accumulator[LO_W-1];
-        setup_phase <= 2'd2;
-      end else begin
-        accumulator[42:LO_W] <= sum_high;
-        setup_phase <= 2'd0;
-        if (!final_add) begin
-          if (bit_index == 4'd0) begin
-            final_add <= 1'b1;
+      case (setup_phase)
+        SETUP_TERM: begin
+          setup_phase <= SETUP_LOW;
+          if (final_add) begin
+            setup_term <= op_addend;
+            setup_carry_in <= 1'b0;
+            multiplier <= next_multiplier;
+            bits_left <= next_last_bit;
           end else begin
-            bit_index <= bit_index - 4'd1;
+            setup_term <= multiplier[15] ? op_operand : 43'd0;
+            setup_carry_in <= multiplier[15] & op_subtract;
+            multiplier <= {multiplier[14:0], 1'b0};
+            accumulator <= {accumulator[41:0], 1'b0};
           end
-        end else begin
-          accumulator <= 43'd0;
-          final_add <= 1'b0;
-          bit_index <= next_msb;
-          setup_op <= setup_op + 4'd1;
         end
-      end
-    end else if (take) begin
-      carry <= sum_low[LO_W];
+        SETUP_LOW: begin
+          setup_phase <= SETUP_HIGH;
+          accumulator[LO_W-1:0] <= setup_low[LO_W-1:0];
+          setup_carry <= setup_low[LO_W];
+        end
+        default: begin
+          setup_phase <= SETUP_TERM;
+          if (final_add) begin
+            accumulator <= 43'd0;
+            final_add <= 1'b0;
+            setup_op <= next_op;
+          end else begin
+            accumulator[42:LO_W] <= setup_high;
+            if (bits_left == 4'd0) begin
+              final_add <= 1'b1;
+            end else begin
+              bits_left <= bits_left - 4'd1;
+            end
+          end
+        end
+      endcase
     end
   end
 
   // derived values, written at the end of their setup operation
   always_ff @(posedge clk) begin
-    if (state == SEQ_SETUP && setup_phase == 2'd2 && final_add) begin
-      case (setup_op)
-        4'd0: column_step <= op_result;
-        4'd1: pixel_column_step <= op_result;
-        4'd2: pixel_row_step <= op_result;
-        4'd3,
-        4'd4: row_step <= op_result;
-        4'd5,
-        4'd6: image_origin <= op_result;
-        4'd12: row_extent <= op_result[7:0];
-        4'd13: column_extent <= op_result[7:0];
-        4'd14,
-        4'd15: sequence_step <= op_result[9:0];
-        default: begin
-        end
-      endcase
+    if (setup_done) begin
+      if (setup_op[0] || setup_op[15]) begin
+        sequence_step <= op_result[9:0];
+      end
+      if (setup_op[1]) begin
+        column_step <= op_result;
+      end
+      if (setup_op[2]) begin
+        pixel_column_step <= op_result;
+      end
+      if (setup_op[3]) begin
+        pixel_row_step <= op_result;
+      end
+      if (setup_op[4] || setup_op[5]) begin
+        row_step <= op_result;
+      end
+      if (setup_op[6] || setup_op[7]) begin
+        image_origin <= op_result;
+      end
+      if (setup_op[13]) begin
+        row_extent <= op_result[7:0];
+      end
+      if (setup_op[14]) begin
+        column_extent <= op_result[7:0];
+      end
+    end
+  end
+
+  // Last sector of a tap, (size_c - 1) / 32, and the wrap thresholds, settled in the setup before
+  // their first use. The decrement is taken off the launch this way.
+  always_ff @(posedge clk) begin
+    if (state == SEQ_SETUP) begin
+      last_sector <= sector_groups - {10'd0, tail_empty};
+      column_threshold <= {1'b0, column_wrap_limit} - {11'd0, column_extent};
+      row_threshold <= {1'b0, row_wrap_limit} - {11'd0, row_extent};
     end
   end
 
@@ -383,75 +384,128 @@ module tge_pixel_seq (
   always_ff @(posedge clk) begin
     if (launch) begin
       image_index <= start_n;
-    end else if (take && advance == ADVANCE_IMAGE) begin
+    end else if (take && advance_held == ADVANCE_IMAGE) begin
       image_index <= image_index + 16'd1;
-    end else if (take && advance == ADVANCE_WRAP) begin
+    end else if (take && advance_held == ADVANCE_WRAP) begin
       image_index <= 16'd0;
     end
   end
 
   // walk position
   always_ff @(posedge clk) begin
-    if (state == SEQ_SETUP && setup_phase == 2'd2 && final_add) begin
-      case (setup_op)
-        4'd7: image_pointer <= op_result;
-        4'd8: row_pointer <= op_result;
-        4'd9: pixel_pointer <= op_result;
-        4'd10: pixel_top <= op_result[19:0];
-        4'd11: pixel_left <= op_result[19:0];
-        default: begin
-        end
-      endcase
+    if (setup_done) begin
+      if (setup_op[11]) begin
+        pixel_top <= op_result[19:0];
+      end
+      if (setup_op[12]) begin
+        pixel_left <= op_result[19:0];
+      end
     end else if (take) begin
-      case (advance)
+      case (advance_held)
         ADVANCE_COLUMN: begin
           pixel_left <= pixel_left + {16'd0, conv_stride_w};
-          pixel_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];
         end
         ADVANCE_ROW: begin
           pixel_left <= 20'd0;
           pixel_top <= pixel_top + {16'd0, conv_stride_h};
-          row_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];
-          pixel_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];
         end
         default: begin
           pixel_left <= 20'd0;
           pixel_top <= 20'd0;
-          image_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];
-          row_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];
-          pixel_pointer[LO_W-1:0] <= sum_low[LO_W-1:0];
-        end
-      endcase
-    end else if (advance_high) begin
-      case (advance)
-        ADVANCE_COLUMN: begin
-          pixel_pointer[42:LO_W] <= sum_high;
-        end
-        ADVANCE_ROW: begin
-          row_pointer[42:LO_W] <= sum_high;
-          pixel_pointer[42:LO_W] <= sum_high;
-        end
-        default: begin
-          image_pointer[42:LO_W] <= sum_high;
-          row_pointer[42:LO_W] <= sum_high;
-          pixel_pointer[42:LO_W] <= sum_high;
         end
       endcase
     end
   end
 
-  // next advance, held across the two halves of a step
+  // walk pointers, low half on a take and high half in the cycle after it
   always_ff @(posedge clk) begin
-    if ((state == SEQ_PRIME || state == SEQ_WALK) && !take) begin
-      if (!column_wraps) begin
-        advance <= ADVANCE_COLUMN;
-      end else if (!row_wraps) begin
-        advance <= ADVANCE_ROW;
-      end else if (!image_wraps) begin
-        advance <= ADVANCE_IMAGE;
-      end else begin
-        advance <= ADVANCE_WRAP;
+    if (setup_done) begin
+      if (setup_op[8]) begin
+        image_pointer <= op_result;
       end
+      if (setup_op[9]) begin
+        row_pointer <= op_result;
+      end
+      if (setup_op[10]) begin
+        pixel_pointer <= op_result;
+      end
+    end else if (take) begin
+      carry <= walk_low[LO_W];
+      pixel_pointer[LO_W-1:0] <= walk_low[LO_W-1:0];
+      if (advance != ADVANCE_COLUMN) begin
+        row_pointer[LO_W-1:0] <= walk_low[LO_W-1:0];
+      end
+      if (advance == ADVANCE_IMAGE || advance == ADVANCE_WRAP) begin
+        image_pointer[LO_W-1:0] <= walk_low[LO_W-1:0];
+      end
+    end else if (advance_high) begin
+      pixel_pointer[42:LO_W] <= walk_high;
+      if (advance_held != ADVANCE_COLUMN) begin
+        row_pointer[42:LO_W] <= walk_high;
+      end
+      if (advance_held == ADVANCE_IMAGE || advance_held == ADVANCE_WRAP) begin
+        image_pointer[42:LO_W] <= walk_high;
+      end
+    end
+  end
+
+  // High-half operands of the next pointer, taken with the advance in every cycle of the walk, so
+  // that they hold those of a take in the cycle after it
+  always_ff @(posedge clk) begin
+    if (state == SEQ_WALK) begin
+      case (advance_held)
+        ADVANCE_COLUMN: begin
+          high_pointer <= pixel_pointer[42:LO_W];
+          high_step <= pixel_column_step[42:LO_W];
+        end
+        ADVANCE_ROW: begin
+          high_pointer <= row_pointer[42:LO_W];
+          high_step <= pixel_row_step[42:LO_W];
+        end
+        ADVANCE_IMAGE: begin
+          high_pointer <= image_pointer[42:LO_W];
+          high_step <= stride_n[42:LO_W];
+        end
+        default: begin
+          high_pointer <= image_origin[42:LO_W];
+          high_step <= {HI_W{1'b0}};
+        end
+      endcase
+    end
+  end
+
+  // Next advance. Its inputs change only when a pixel is taken, so it is loaded in every cycle of
+  // the walk and still holds the decision of a take through the high half that follows it.
+  // advance_held is a second copy for the positions and the high half, loaded only while no
+  // pixel is on offer. It always holds the same decision and halves the load on each register.
+  always_comb begin
+    if (!column_wraps) begin
+      next_advance = ADVANCE_COLUMN;
+    end else if (!row_wraps) begin
+      next_advance = ADVANCE_ROW;
+    end else if (!image_wraps) begin
+      next_advance = ADVANCE_IMAGE;
+    end else begin
+      next_advance = ADVANCE_WRAP;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SEQ_PRIME || state == SEQ_WALK) begin
+      advance <= next_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == SEQ_PRIME || state == SEQ_WALK) && !pixel_valid) begin
+      advance_held <= next_advance;
+    end
+  end
+
+  // the descriptor's hand-off relies on a pixel only while walking
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_valid_walking: assert (!pixel_valid || walking);
     end
   end
 
