@@ -119,6 +119,7 @@ module tge_descriptor #(
   logic                        go_accept;
   logic                        next_accept;
   logic                        command_error;
+  logic [1:0][31:0]            slot_value;
   logic [31:0]                 read_value;
 
   // decided access, applied one cycle after the response is registered
@@ -145,6 +146,8 @@ module tge_descriptor #(
   logic [1:0][9:0]             seq_sequence;
   logic                        lead_slot;
   logic                        serve_slot;
+  logic [1:0]                  offer;
+  logic                        offered;
   logic [TURN_W-1:0]           turn;
   logic                        take;
 
@@ -197,28 +200,31 @@ module tge_descriptor #(
     end
   end
 
-  // read mux
-  always_comb begin
-    read_value = 32'd0;
-    case (request_index)
-      IDX_BASE_LO: read_value = base[request_slot][31:0];
-      IDX_BASE_HI: read_value = {16'd0, base[request_slot][47:32]};
-      IDX_SIZE_CW: read_value = {size_w[request_slot], size_c[request_slot]};
-      IDX_SIZE_HN: read_value = {size_n[request_slot], size_h[request_slot]};
-      IDX_STRIDE_W_LO: read_value = stride_w[request_slot][31:0];
-      IDX_STRIDE_W_HI: read_value = {16'd0, stride_w[request_slot][47:32]};
-      IDX_STRIDE_H_LO: read_value = stride_h[request_slot][31:0];
-      IDX_STRIDE_H_HI: read_value = {16'd0, stride_h[request_slot][47:32]};
-      IDX_STRIDE_N_LO: read_value = stride_n[request_slot][31:0];
-      IDX_STRIDE_N_HI: read_value = {16'd0, stride_n[request_slot][47:32]};
-      IDX_WINDOW: read_value = window[request_slot];
-      IDX_MODE: read_value = {tile_count[request_slot], first_row[request_slot], 6'd0, swizzle_mode[request_slot]};
-      IDX_FILL: read_value = fill[request_slot];
-      IDX_START_QP: read_value = {start_p[request_slot], start_q[request_slot]};
-      IDX_START_N_COUNT: read_value = {pixel_count[request_slot], start_n[request_slot]};
-      default: read_value = {queued[request_slot], 13'd0, go_refused[request_slot], release_flag[request_slot], running[request_slot]};
-    endcase
+  // read mux, fields of each slot first, so that the slot bit drives only the last stage
+  for (genvar slot = 0; slot < 2; slot++) begin : g_read
+    always_comb begin
+      case (request_index)
+        IDX_BASE_LO: slot_value[slot] = base[slot][31:0];
+        IDX_BASE_HI: slot_value[slot] = {16'd0, base[slot][47:32]};
+        IDX_SIZE_CW: slot_value[slot] = {size_w[slot], size_c[slot]};
+        IDX_SIZE_HN: slot_value[slot] = {size_n[slot], size_h[slot]};
+        IDX_STRIDE_W_LO: slot_value[slot] = stride_w[slot][31:0];
+        IDX_STRIDE_W_HI: slot_value[slot] = {16'd0, stride_w[slot][47:32]};
+        IDX_STRIDE_H_LO: slot_value[slot] = stride_h[slot][31:0];
+        IDX_STRIDE_H_HI: slot_value[slot] = {16'd0, stride_h[slot][47:32]};
+        IDX_STRIDE_N_LO: slot_value[slot] = stride_n[slot][31:0];
+        IDX_STRIDE_N_HI: slot_value[slot] = {16'd0, stride_n[slot][47:32]};
+        IDX_WINDOW: slot_value[slot] = window[slot];
+        IDX_MODE: slot_value[slot] = {tile_count[slot], first_row[slot], 6'd0, swizzle_mode[slot]};
+        IDX_FILL: slot_value[slot] = fill[slot];
+        IDX_START_QP: slot_value[slot] = {start_p[slot], start_q[slot]};
+        IDX_START_N_COUNT: slot_value[slot] = {pixel_count[slot], start_n[slot]};
+        default: slot_value[slot] = {queued[slot], 13'd0, go_refused[slot], release_flag[slot], running[slot]};
+      endcase
+    end
   end
+
+  assign read_value = slot_value[request_slot];
 
   // request and response registers
   always_ff @(posedge clk) begin
@@ -456,13 +462,19 @@ module tge_descriptor #(
     end
   end
 
-  assign take = seq_valid[serve_slot] & pixel_ready[turn];
-  assign seq_take[0] = take & ~serve_slot;
-  assign seq_take[1] = take & serve_slot;
+  // A slot offers its pixel when it leads or the other slot has no pixels left, which is the
+  // served slot's pixel, since a sequencer has a pixel only while it walks. Taking it from here
+  // keeps the walking flags out of the take.
+  assign offer[0] = seq_valid[0] & (~lead_slot | ~seq_walking[1]);
+  assign offer[1] = seq_valid[1] & (lead_slot | ~seq_walking[0]);
+  assign offered = offer[0] | offer[1];
+  assign seq_take = offer & {2{pixel_ready[turn]}};
+  assign take = offered & pixel_ready[turn];
 
   for (genvar agen = 0; agen < NUM_AGEN; agen++) begin : g_offer
-    assign pixel_valid[agen] = seq_valid[serve_slot] & (turn == TURN_W'(agen));
+    assign pixel_valid[agen] = offered & (turn == TURN_W'(agen));
   end
+
 
   assign pixel_slot = serve_slot;
   assign pixel_origin = seq_origin[serve_slot];
