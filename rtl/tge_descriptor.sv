@@ -100,6 +100,8 @@ module tge_descriptor #(
   logic [1:0]                  go_refused;
   logic [1:0]                  continuable;
   logic [1:0][COUNT_W-1:0]     outstanding;
+  logic                        alloc_delayed;
+  logic                        alloc_delayed_slot;
 
   // register request stage
   logic                        request_pending;
@@ -121,6 +123,7 @@ module tge_descriptor #(
   logic                        command_error;
   logic [1:0][31:0]            slot_value;
   logic [31:0]                 read_value;
+  logic                        local_rst_n;
 
   // decided access, applied one cycle after the response is registered
   logic [1:0]                  write_strobe;
@@ -226,6 +229,15 @@ module tge_descriptor #(
 
   assign read_value = slot_value[request_slot];
 
+  // Most of the unit takes the core reset through a register of its own, so that its fan-out
+  // starts here and not at the synchronizer. These registers enter and leave reset a cycle late,
+  // which is safe because a request taken in the first cycle after a reset writes a field or
+  // launches two cycles later. The request handshake and the slot control stay on rst_n, since the
+  // bridge, the cluster and the arbiter act on them in that cycle.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // request and response registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,7 +256,7 @@ module tge_descriptor #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       write_strobe <= 2'b00;
       go_strobe <= 2'b00;
       launch_strobe <= 2'b00;
@@ -272,7 +284,7 @@ module tge_descriptor #(
     assign write_here = write_strobe[slot];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         base[slot] <= 48'd0;
         size_c[slot] <= 16'd0;
         size_w[slot] <= 16'd0;
@@ -334,6 +346,14 @@ module tge_descriptor #(
     assign gen_holds_slot[1][agen] = gen_holds[agen][1];
   end
 
+  // The arbiter's grant is registered as it arrives, with no logic in front, because its path
+  // comes from the generators through the arbiter. It needs no reset of its own: the arbiter
+  // grants nothing while the core is in reset.
+  always_ff @(posedge clk) begin
+    alloc_delayed <= alloc_valid;
+    alloc_delayed_slot <= alloc_slot;
+  end
+
   // slot control
   for (genvar slot = 0; slot < 2; slot++) begin : g_control
     logic       allocated;
@@ -345,9 +365,9 @@ module tge_descriptor #(
     assign queue_take[slot] = resume[slot];
     assign holds[slot] = |gen_holds_slot[slot];
     assign complete[slot] = running[slot] & ~seq_walking[slot] & ~holds[slot]
-                          & (outstanding[slot] == '0);
+                          & ~allocated & (outstanding[slot] == '0);
 
-    assign allocated = alloc_valid & (alloc_slot == slot);
+    assign allocated = alloc_delayed & (alloc_delayed_slot == slot);
     assign written = done_valid & (done_slot == slot);
 
     always_ff @(posedge clk) begin
@@ -393,7 +413,8 @@ module tge_descriptor #(
         end
 
         // A sector gets its tag in the cycle its generator hands it over, so one count per
-        // slot covers it from the grant to the bank write.
+        // slot covers it from the grant to the bank write. The grant is counted a cycle late,
+        // and holds the tile open in that cycle. The sector's bank write always comes later.
         outstanding[slot] <= outstanding[slot] + COUNT_W'(allocated) - COUNT_W'(written);
       end
     end
@@ -403,7 +424,7 @@ module tge_descriptor #(
   for (genvar slot = 0; slot < 2; slot++) begin : g_sequencer
     tge_pixel_seq u_pixel_seq (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (local_rst_n),
       .launch            (launch[slot]),
       .resume            (resume[slot]),
       .base              (base[slot][47:5]),
@@ -475,7 +496,6 @@ module tge_descriptor #(
     assign pixel_valid[agen] = offered & (turn == TURN_W'(agen));
   end
 
-
   assign pixel_slot = serve_slot;
   assign pixel_origin = seq_origin[serve_slot];
   assign pixel_top = seq_top[serve_slot];
@@ -483,7 +503,7 @@ module tge_descriptor #(
   assign pixel_sequence = seq_sequence[serve_slot];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       lead_slot <= 1'b0;
       turn <= '0;
     end else begin
