@@ -70,7 +70,7 @@ module tge_fabric_tracker (
   end
 
   // Every return is written to staging and offered to the arrival queue, and only the queue's
-  // count waits for the stale lookup. A dropped return's entry is never read, because its tag
+  // tail waits for the stale lookup. A dropped return's entry is never read, because its tag
   // is blocked until this return and the queue is cleared with the core.
   assign ret_stale = stale[ret_tag];
 
@@ -96,9 +96,9 @@ module tge_fabric_tracker (
     accepted_tag <= accept_tag;
   end
 
-  // The skid's tags are copied into registers here, a cycle late, so that the skid's head stays by
-  // the port and the ready pin instead of being drawn to these decoders. No tag enters the skid
-  // while the core is in reset, and a tag that leaves it is covered by accepted and then in_fabric.
+  // The skid's tags are copied into registers here, a cycle late, to take the 64 decoders off the
+  // skid's head flops, which sit on the fab_req_ready path. No tag enters the skid while the core
+  // is in reset, and a tag that leaves it is covered by accepted and then in_fabric.
   always_ff @(posedge clk) begin
     if (!rst_n)
       skid_valid <= '0;
