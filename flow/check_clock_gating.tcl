@@ -34,6 +34,12 @@ set reasons {
   }
   accepted "no enable in the RTL: loaded in every cycle" {
     u_gather/g_agen*.u_agen/buffer_valid u_gather/g_agen*.u_agen/req_valid u_gather/g_agen*.u_agen/walk_valid
+    u_gather/g_agen*.u_agen/add_high u_gather/g_agen*.u_agen/add_low u_gather/g_agen*.u_agen/buffer_fresh
+    u_gather/g_agen*.u_agen/phase_high u_gather/g_agen*.u_agen/phase_issue u_gather/g_agen*.u_agen/phase_low
+    u_gather/g_agen*.u_agen/phase_select u_gather/g_agen*.u_agen/select_column u_gather/g_agen*.u_agen/select_pixel
+    u_gather/g_agen*.u_agen/select_row u_gather/g_agen*.u_agen/select_sector u_gather/g_agen*.u_agen/select_tap
+    u_gather/staged_left u_gather/staged_origin u_gather/staged_sequence u_gather/staged_top
+    u_gather/u_descriptor/alloc_delayed u_gather/u_descriptor/alloc_delayed_slot u_gather/u_descriptor/local_rst_n
     u_gather/u_descriptor/continuable u_gather/u_descriptor/go_refused u_gather/u_descriptor/go_strobe
     u_gather/u_descriptor/launch u_gather/u_descriptor/lead_slot u_gather/u_descriptor/next_strobe
     u_gather/u_descriptor/outstanding u_gather/u_descriptor/queued u_gather/u_descriptor/reg_error
@@ -53,19 +59,23 @@ set reasons {
     u_ring_node/link_out/link_req u_ring_node/link_out/settling
     u_write_path/u_arbiter/candidate_tag u_write_path/u_arbiter/candidate_valid u_write_path/u_arbiter/granted
     u_write_path/u_arbiter/stage_valid u_write_path/u_arbiter/tag_free
-    u_write_path/u_arrival/count u_write_path/u_arrival/write_pointer
+    u_write_path/u_arbiter/tags_clear u_write_path/u_arrival/return_kept u_write_path/u_arrival/write_pointer
     u_write_path/u_sched/done_slot u_write_path/u_sched/done_tag u_write_path/u_sched/done_valid
     u_write_path/u_sched/read_tag u_write_path/u_sched/read_valid u_write_path/u_sched/release_tag
-    u_write_path/u_sched/release_valid u_write_path/u_sched/wr_valid
-    u_write_path/u_skid/fab_req_valid u_write_path/u_skid/tail_valid
+    u_write_path/u_sched/release_valid u_write_path/u_sched/wr_valid u_write_path/u_sched/both_full
+    u_write_path/u_skid/head_valid u_write_path/u_skid/offer_empty u_write_path/u_skid/tail_valid
     u_write_path/u_tracker/accepted u_write_path/u_tracker/accepted_tag u_write_path/u_tracker/bulk_count
     u_write_path/u_tracker/bulk_part u_write_path/u_tracker/fab_ret_credit u_write_path/u_tracker/in_fabric
-    u_write_path/u_tracker/owed u_write_path/u_tracker/ret_valid u_write_path/u_tracker/return_tag
+    u_write_path/u_tracker/owed u_write_path/u_tracker/return_write u_write_path/u_tracker/return_tag
     u_write_path/u_tracker/staged u_write_path/u_tracker/stg_wdata u_write_path/u_tracker/tag_blocked
+    u_write_path/u_tracker/core_in_reset u_write_path/u_tracker/dropped u_write_path/u_tracker/skid_tag
+    u_write_path/u_tracker/skid_valid
   }
   accepted "enable shared by fewer flops than the four that synthesis gates (TGE_CLOCK_GATE_MIN_FLOPS)" {
     u_gather/g_agen*.u_agen/carry u_gather/u_descriptor/g_sequencer*.u_pixel_seq/carry
     u_gather/u_descriptor/g_sequencer*.u_pixel_seq/shift_bit u_gather/u_descriptor/g_sequencer*.u_pixel_seq/advance
+    u_gather/u_descriptor/g_sequencer*.u_pixel_seq/advance_held u_gather/u_descriptor/g_sequencer*.u_pixel_seq/final_add
+    u_gather/u_descriptor/g_sequencer*.u_pixel_seq/setup_carry u_gather/g_agen*.u_agen/buffer_slot
     u_write_path/u_pending/read_high
   }
   accepted "enable, with its synchronous reset folded in by synthesis, shared by fewer flops than the four that synthesis gates (TGE_CLOCK_GATE_MIN_FLOPS)" {
@@ -73,9 +83,9 @@ set reasons {
     u_gather/u_descriptor/g_sequencer*.u_pixel_seq/setup_phase u_gather/u_descriptor/g_sequencer*.u_pixel_seq/state
     u_gather/u_descriptor/turn
     u_ring_node/byte_index u_ring_node/link_out/settle_count u_ring_node/packet u_ring_node/send_valid
-    u_ring_node/state u_write_path/u_arbiter/rr_pointer
+    u_ring_node/state
   }
-  accepted "read-address register of a register array, which memory inference (memory_dff) takes from the register that addresses the array and builds again, unnamed, loaded in every cycle with that register's next value: entry\[next_pointer\] in the arrival queue (6 flops; the synthesis log of the module alone reads 'Extracted addr FF from read port 0 of tge_arrival_queue.entry', and on the synthesized netlist their data inputs read only next_pointer, count, out_pop and rst_n) and packet\[byte_index\] in the ring node (3 flops whose data inputs a SAT proof on the synthesized netlist finds equal to those of byte_index\[0..2\])" {
+  accepted "read-address register of a register array, which memory inference (memory_dff) takes from the register that addresses the array and builds again, unnamed, loaded in every cycle with that register's next value: entry\[next_pointer\] in the arrival queue (6 flops; the synthesis log of the module alone reads 'Extracted addr FF from read port 0 of tge_arrival_queue.entry', and on the synthesized netlist of release 1.0 their data inputs read only next_pointer, count, out_pop and rst_n) and packet\[byte_index\] in the ring node (3 flops whose data inputs a SAT proof on the synthesized netlist finds equal to those of byte_index\[0..2\])" {
     u_write_path/u_arrival/_*_ u_ring_node/_*_
   }
   open "macro clock pin with no clock gate in its wrapper" {

@@ -105,6 +105,7 @@ module tge_agen
   logic                issue;
   logic                load_pixel;
   logic                walk_ends;
+  logic                bypass_fresh;
   logic [42:0]         load_origin;
   logic [19:0]         load_top;
   logic [19:0]         load_left;
@@ -121,10 +122,13 @@ module tge_agen
   assign walk_ends = select_pixel & ~buffer_valid;
 
   // A pixel taken in the last cycle is still on the bus stage, not yet in the buffer.
-  assign load_origin = buffer_fresh ? staged_origin : buffer_origin;
-  assign load_top = buffer_fresh ? staged_top : buffer_top;
-  assign load_left = buffer_fresh ? staged_left : buffer_left;
-  assign load_sequence = buffer_fresh ? staged_sequence : buffer_sequence;
+  // The bypass select is kept apart from the buffer's own load enable, so that synthesis does not
+  // merge the two multiplexers and lose the enable that gates the buffer's clock.
+  assign bypass_fresh = buffer_fresh & select_pixel;
+  assign load_origin = bypass_fresh ? staged_origin : buffer_origin;
+  assign load_top = bypass_fresh ? staged_top : buffer_top;
+  assign load_left = bypass_fresh ? staged_left : buffer_left;
+  assign load_sequence = bypass_fresh ? staged_sequence : buffer_sequence;
 
   // split pointer adder
   // A column or row step first copies the tap pointer into the sector pointer, so the adder
