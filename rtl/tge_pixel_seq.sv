@@ -78,8 +78,8 @@ module tge_pixel_seq (
   // setup sequence state, one bit of setup_op for each operation
   logic [15:0]         setup_op;
   setup_phase_t        setup_phase;
+  logic [4:0]          bits_left;
   logic                final_add;
-  logic [3:0]          bits_left;
   logic [15:0]         multiplier;
   logic [42:0]         setup_term;
   logic                setup_carry_in;
@@ -113,7 +113,7 @@ module tge_pixel_seq (
   // operation decode
   logic [15:0]         next_op;
   logic [15:0]         next_multiplier;
-  logic [3:0]          next_last_bit;
+  logic [4:0]          next_last_bit;
   logic [42:0]         op_operand;
   logic [42:0]         op_addend;
   logic                op_subtract;
@@ -163,8 +163,8 @@ module tge_pixel_seq (
   //   13 row_extent         = conv_stride_h + last_r * dil_h
   //   14 column_extent      = conv_stride_w + last_s * dil_w
   //   15 sequence_step      = sequence_step + sequence_step * last_sector
-  // The multiplier of the next operation is loaded in the final add of this one, left aligned,
-  // which is why no operation's multiplier is the result of the one before it.
+  // The multiplier of the next operation is loaded as this one ends, left aligned, which is why
+  // no operation's multiplier is the result of the one before it.
   assign next_op = {setup_op[14:0], 1'b0};
 
   assign next_multiplier = ({16{next_op[1]}} & {dil_w, 12'd0})
@@ -182,11 +182,11 @@ module tge_pixel_seq (
 
   always_comb begin
     if (next_op[8] || next_op[9] || next_op[10]) begin
-      next_last_bit = 4'd15;
+      next_last_bit = 5'd15;
     end else if (next_op[15]) begin
-      next_last_bit = 4'd7;
+      next_last_bit = 5'd7;
     end else begin
-      next_last_bit = 4'd3;
+      next_last_bit = 5'd3;
     end
   end
 
@@ -222,6 +222,8 @@ module tge_pixel_seq (
                    + {{LO_W{1'b0}}, setup_carry_in};
   assign setup_high = accumulator[42:LO_W] + setup_term[42:LO_W] + {{(HI_W-1){1'b0}}, setup_carry};
   assign op_result = {setup_high, accumulator[LO_W-1:0]};
+  // the count runs one below zero for the final add
+  assign final_add = bits_left[4];
   assign setup_done = (state == SEQ_SETUP) && (setup_phase == SETUP_HIGH) && final_add;
 
   // walk adders: the low halves of every next pointer, the high half of the chosen one
@@ -289,10 +291,10 @@ module tge_pixel_seq (
     if (launch) begin
       setup_op <= 16'd1;
       setup_phase <= SETUP_TERM;
-      final_add <= 1'b0;
-      bits_left <= 4'd3;
+      bits_left <= 5'd3;
       multiplier <= {window_s, 12'd0};
       accumulator <= 43'd0;
+      setup_carry <= 1'b0;
       last_image <= size_n - 16'd1;
       sector_groups <= size_c[15:5];
       tail_empty <= (size_c[4:0] == 5'd0);
@@ -307,33 +309,29 @@ module tge_pixel_seq (
           if (final_add) begin
             setup_term <= op_addend;
             setup_carry_in <= 1'b0;
-            multiplier <= next_multiplier;
-            bits_left <= next_last_bit;
           end else begin
             setup_term <= multiplier[15] ? op_operand : 43'd0;
             setup_carry_in <= multiplier[15] & op_subtract;
             multiplier <= {multiplier[14:0], 1'b0};
             accumulator <= {accumulator[41:0], 1'b0};
+            setup_carry <= 1'b0;
           end
         end
         SETUP_LOW: begin
           setup_phase <= SETUP_HIGH;
-          accumulator[LO_W-1:0] <= setup_low[LO_W-1:0];
-          setup_carry <= setup_low[LO_W];
+          {setup_carry, accumulator[LO_W-1:0]} <= setup_low;
         end
         default: begin
           setup_phase <= SETUP_TERM;
           if (final_add) begin
-            accumulator <= 43'd0;
-            final_add <= 1'b0;
             setup_op <= next_op;
+            multiplier <= next_multiplier;
+            bits_left <= next_last_bit;
+            accumulator <= 43'd0;
+            setup_carry <= 1'b0;
           end else begin
             accumulator[42:LO_W] <= setup_high;
-            if (bits_left == 4'd0) begin
-              final_add <= 1'b1;
-            end else begin
-              bits_left <= bits_left - 4'd1;
-            end
+            bits_left <= bits_left - 5'd1;
           end
         end
       endcase
