@@ -500,10 +500,12 @@ module tge_pixel_seq (
     end
   end
 
-  // the descriptor's hand-off relies on a pixel only while walking
+  // The descriptor's hand-off relies on a pixel only while walking, and the walk registers on no
+  // take during the setup that writes them.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       a_valid_walking: assert (!pixel_valid || walking);
+      a_no_pixel_in_setup: assert (!pixel_valid || state != SEQ_SETUP);
     end
   end
 
