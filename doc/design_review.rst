@@ -207,3 +207,9 @@ specification* and *tge interface*, and the last column names the run or check t
      - *tge interface*, Resets, states the two cycles and from which edge the outputs are 0.
      - ``bench run test=core_reset`` and ``test=resets`` (outputs checked from the fourth reset
        cycle)
+   * - F2
+     - The plan gives 240 cycles for a descriptor's setup and about 250 from GO to the first request,
+       but the sequencer takes three cycles per multiplier bit, about 360.
+     - low
+     - *tge specification*, Descriptor unit, derives 360 cycles and 361 to the first pixel.
+     - the derivation only: no bench run prints the setup length

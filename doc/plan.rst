@@ -105,10 +105,12 @@ map that reaches the fields is in *tge interface*, section Registers.
 
 A GO starts a setup sequence in the slot's pixel sequencer. It derives the column, row and image
 steps and the start pointers by shift and add on one 43-bit adder, split into a 22-bit and a 21-bit
-half with a registered carry. There are 16 operations, each taking two cycles per multiplier bit
-and two for the final add. Twelve operations have a 4-bit multiplier (10 cycles), three a 16-bit
-start coordinate (34 cycles) and one an 8-bit count (18 cycles), which gives 240 cycles, plus one
-cycle to prime the walk. A queued tile skips the setup and continues the pixel walk where the last
+half with a registered carry. There are 16 operations, each taking three cycles per multiplier bit
+(select the term, add the low half, add the high half) and three for the final add. Twelve
+operations have a 4-bit multiplier (15 cycles), three a 16-bit start coordinate (51 cycles) and one
+an 8-bit count (27 cycles), which gives 360 cycles, plus one cycle to prime the walk. The operation
+is held in a one-hot register and the multiplier in a shift register, so no decode or bit select
+stands in front of the term register. A queued tile skips the setup and continues the pixel walk where the last
 tile of the slot ended. The same split adder advances the pixel pointer, so a sequencer hands out
 at most one pixel every second cycle.
 
@@ -149,12 +151,16 @@ gives the destination row (its upper 8 bits) and the sector slot in the row (its
 Request arbiter and tags
 ------------------------
 
-The arbiter grants one generator a cycle, round robin. The granted request takes the lowest tag
-that is free and not blocked by the fabric tracker. The candidate tag is picked a cycle ahead from
-registers, so no priority encoder sits behind the grant. The request then waits one cycle in a stage
+The arbiter grants one generator a cycle, round robin. The round-robin order is kept as a
+registered matrix of which generator was served before which, so each pick is one level of logic
+from flops. The granted request takes the lowest tag that is free and not blocked by the fabric
+tracker. The candidate tag is picked a cycle ahead from registers, so no priority encoder sits
+behind the grant. The request then waits one cycle in a stage
 register, which writes the pending entry and pushes the request into the two-entry request skid at
 the south edge. A fill-only request pushes its tag into the arrival queue instead.
-``fab_req_ready`` reaches only the skid's flops.
+``fab_req_ready`` reaches only the skid's flops: both next states of every head and valid flop are
+prepared from registers, and ready selects between them through one gate. The port's valid has a
+flop of its own.
 
 The pending table has one 46-bit entry a tag: row (8 bits), sector slot (2), fill mask (32),
 descriptor slot (1), swizzle mode (2) and fill-only flag (1). Tags 0 to 31 are in one
@@ -168,12 +174,15 @@ The fabric tracker is on the fabric reset only. It holds the return register at 
 owed-credit counter and three flags a tag: in the fabric (accepted by the fabric, no return yet),
 staged (return in staging, credit not yet owed) and stale (outstanding at a core reset). A return is
 registered at the port and written on the next cycle into staging at the address of its tag, and the
-tag joins the arrival queue. Staging is four fakeregfile_64x64, each holding 64 bits of the 256-bit
+tag joins the arrival queue. Staging and the queue entry are written for every registered return.
+Whether a return is kept (not stale) reaches only one flop of the queue, so the queue's tail moves a
+cycle later, and the head register already holds a kept return in the next cycle. Where a fill-only
+sector and a return reach the queue in the same cycle, the fill-only sector goes in first. Staging is four fakeregfile_64x64, each holding 64 bits of the 256-bit
 sector. Every outstanding tag owns its staging entry, so the staging write never stalls.
 
 Credits count staging entries. The fabric holds 64 after its own reset, and no credit is granted by
 pulses at start-up. tge owes one credit when the write scheduler has read a sector out of staging,
-when a stale return is dropped, and for every staged tag at a core reset. Owed credits leave one a
+one cycle after a stale return is dropped, and for every staged tag at a core reset. Owed credits leave one a
 cycle on ``fab_ret_credit``.
 
 A core reset alone does not reach the tracker, because the fabric is shared by 144 slices and is not
@@ -182,7 +191,9 @@ the fabric or in the request skid turns stale. Requests in the skid stay and are
 tag is blocked for allocation until its return arrives, and that return is dropped and credited. A
 return that arrives while the core is in reset is dropped and credited too. Only ``fab_rst_n``
 clears the tracker, never a combination of the core and ring resets, because the fabric may still
-owe returns when both of those overlap.
+owe returns when both of those overlap. The tracker and the free-tag vector take the core reset
+through a register of their own, so they see it one cycle late at both ends: the bulk credit and the
+stale marking start one cycle into the reset, and the free-tag vector clears then too.
 
 Write scheduler and bank array
 ------------------------------
@@ -192,7 +203,8 @@ together. On the next cycle it merges the fill bytes, maps the sector to its phy
 loads the write stage. For sector slot q of row r with swizzle value s(r), the logical banks 2q and
 2q+1 land on physical pair q XOR s(r)[2:1], and s(r)[0] swaps the two halves. The write stage
 writes the two bank words in the first cycle in which neither bank of the pair is read. While the
-write stage is full, the next read of staging is repeated at the same tag. The tag is freed one cycle
+write stage is full, the read clocks of staging and the pending table stay gated, so their outputs
+hold the next sector, and the read address is always the arrival queue's head register. The tag is freed one cycle
 after the bank write, and the slot's outstanding count drops.
 
 A tag lives 9 cycles inside tge besides the fabric's own latency L (from the request's acceptance at
@@ -337,7 +349,7 @@ The rates below follow from the structure above, with four generators and L with
      - about 32n/(n + L + 16 + t) B a cycle
      - each tile drains before the next starts
    * - first tile after a GO
-     - 241 cycles before the first pixel
+     - 361 cycles before the first pixel
      - setup sequence
    * - C not a multiple of 32
      - full sector rate, of which C/(32 × ceil(C/32)) is tensor data
@@ -384,7 +396,7 @@ measured yet.
      -
      -
    * - GO to first fabric request (``bench run test=tiles``)
-     - about 250 cycles
+     - about 370 cycles
      -
      -
 

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Since release 1.0: the 1.1 GHz grade
+------------------------------------
+
+Not released. The grade ``tge_1g1`` (signoff/tge_1g1.toml, its locked limits and
+``flow/constraints/tge_1g1_func.sdc``) is judged on the same layout as ``tge``. Release 1.0's
+layout misses it by 74.5 ps at SS (runs/grade_measure.rst), and the changes below answer the paths
+of that measurement. No layout of them has been through the whole run.
+
+Flow
+  * Every stage closes against the grade's func SDC (``flow_sdc`` in ``flow/settings.tcl``), with the
+    port-register and routing limits at 5% of 909 ps. ``tge_func.sdc`` stays tge's sign-off SDC.
+
+RTL (runs/grade_rtl.rst)
+  * Pixel sequencer: the setup step selects its term from registered operands of a one-hot
+    operation, and the walk adds the low halves of its three next pointers in parallel. Cause: the
+    16-way operand decode behind ``setup_op`` (-74.5 ps) and the ``walking`` path into the advance
+    clock gate (-52.6 ps).
+  * Descriptor: each slot offers its pixel from its own registers, and the slot registers take the
+    core reset through a local register.
+  * Generators: one flag register for each phase and kind of step, the adder always on the sector
+    pointer, and the pixel bus registered once in the gather unit. Cause: the step decode fanned out
+    to about 100 selects (+11.3 ps at 909 ps).
+  * Request skid: both next states prepared from registers, ``fab_req_ready`` one gate in front of
+    each head flop, the port's valid on a flop of its own.
+  * Return path: staging and the arrival queue written on every registered return, the stale
+    decision on one flop, the scheduler's read address always the queue head, a registered
+    round-robin order in the arbiter, and the core reset through registers in the tracker. Cause:
+    the tracker's return tag into the arrival queue's and staging's clock-gate enables (-45.8 and
+    -36.3 ps).
+
+
 Release 1.0
 -----------
 
