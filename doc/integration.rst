@@ -169,6 +169,16 @@ these cells by name when it streams out; the abstracts' pins and obstructions ar
 routed against. All timing through the macros rests on their typical views at every corner (see
 What the views leave out).
 
+Speed grades
+============
+
+One layout serves two grades. ``tge`` runs ``core_clk`` at 1.0 GHz, and ``tge_1g1`` at 1.1 GHz (909
+ps) with the same shares of the cycle outside the block on ``sh_`` (40%, 364 ps) and ``fab_`` (55%,
+500 ps). The ring, ``ring_clk`` and the shift mode are the same in both. The constraints of the
+grade are ``flow/constraints/tge_1g1_func.sdc``. Its macro power is 3.3, 1.1 and 0.55 mW for the
+three macro types. The grade is not signed off yet, and the hand-off views below are those of
+``tge`` at 1.0 GHz: no Liberty model or hand-off SDC of the grade is written yet.
+
 Hand-off views
 ==============
 

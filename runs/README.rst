@@ -119,7 +119,6 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 0 (sign-off drc)
      - 6,878.4
      - 49.70%
-
    * - `release_1_0 <release_1_0.rst>`_
      - 7222900, final stage at 2d67a8c
      - routed, ECO, filled, GDS, whole sign-off with ``--release``: SIGNOFF PASS, every figure of
@@ -130,6 +129,34 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 0 (sign-off drc)
      - 6,878.4
      - 49.70%
+
+   * - `grade_measure <grade_measure.rst>`_
+     - 3157fc9 (release 1.0, rebuilt), timed under tge_1g1
+     - detailed route, before the ECO; sign-off timing at 909 ps
+     - -74.5 / -1,043 (sign-off, SS, 909 ps); +16.5 / 0 at 1,000 ps
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 6,876.1 at global route
+     - not read
+   * - `grade_flow <grade_flow.rst>`_
+     - 6aa9c71
+     - global route, every stage at 909 ps, release 1.0 RTL
+     - +11.4 / 0 (global route, 909 ps)
+     - +11.2
+     - 0
+     - not routed
+     - 6,913.1
+     - not read
+   * - `grade_rtl <grade_rtl.rst>`_
+     - aaf8ffe
+     - global route, every stage at 909 ps, RTL changed for the grade
+     - +8.2 / 0 (global route, 909 ps)
+     - +8.4
+     - 0
+     - not routed
+     - 7,260.2
+     - not read
 
 Other records: `repeatability <repeatability.rst>`_ (why two runs gave different layouts, and the
 fixes), `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks

@@ -19,8 +19,11 @@ the arrival queue (+11.4 ps) and ``fab_req_ready`` into the request skid's head 
 47,888, 6,876.1 um2 and 21.1% for release 1.0 at the same stage, so the tighter repair costs little
 area.
 
-Setup by group on the same database (placement-estimate parasitics with the built tree, SS, in ps;
-release 1.0 timed under the grade at the same stage in runs/grade_measure.rst):
+Setup by group on the same database (placement-estimate parasitics with the built tree, SS, in ps),
+beside release 1.0 timed under the grade at the same stage. This table was made before
+``report_groups.tcl`` counted the clock-gate enables among its endpoints, so both columns leave
+those paths out (runs/grade_measure.rst has release 1.0 with them). The flow's own figure of +11.4
+ps includes them.
 
 .. list-table::
    :header-rows: 1

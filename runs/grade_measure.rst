@@ -94,8 +94,8 @@ separated from cell delay on these paths.
 Stages before the final layout
 ------------------------------
 
-``make report-groups`` style reports (``flow/scripts/report_groups.tcl``, the flow's own session at
-SS, not sign-off's) on the release build's databases, placement-estimate parasitics. The placed
+``flow/scripts/report_groups.tcl`` (the flow's own session at SS, not sign-off's) on the rebuild's
+databases, placement-estimate parasitics, with the clock-gate enables among the endpoints. The placed
 database is timed with ideal clocks, the later ones with the built tree. The flow's own global route
 of release 1.0 reads +15.9 ps at 1.0 GHz on its global-route parasitics, and sign-off +18.0 ps on the
 final layout, so these figures rank the groups and show what the grade takes, and do not sign off.
@@ -113,21 +113,21 @@ Setup slack at SS in ps:
    * - read path (banks, unswizzle, ``sh_rd_data``)
      - +252.4
      - +161.4
-     - +111.7
-     - +108.7
-     - read replay state to the last-pass flag
+     - +21.6
+     - +47.3
+     - scheduler pair to a bank's clock-gate enable
    * - fabric request and return
      - +73.2
      - +24.6
-     - -34.5 (43 endpoints)
-     - -2.0 (1 endpoint)
-     - ``fab_req_ready`` to the request skid's head address
+     - -41.9
+     - -45.7 (39 endpoints)
+     - tracker return tag to an arrival-queue clock-gate enable
    * - descriptor and pixel sequencer
      - +170.7
      - +79.7
-     - +43.0
-     - +41.5
-     - sequencer ``setup_op`` to ``setup_term``
+     - +0.6
+     - -1.6 (1 endpoint)
+     - sequencer ``walking`` to its advance clock-gate enable
    * - generators and stride loop
      - +185.3
      - +94.3
@@ -135,11 +135,11 @@ Setup slack at SS in ps:
      - +61.3
      - generator ``step`` to the sector pointer
    * - pending table, staging and write scheduler
-     - +187.0
-     - +96.0
-     - +36.4
-     - +46.5
-     - tracker return tag to a staging write enable
+     - +162.6
+     - +71.6
+     - -74.3
+     - -74.2 (3 endpoints)
+     - tracker return tag to a staging write clock-gate enable
    * - ring node, register bridge and crossings
      - +523.2
      - +432.2
@@ -147,6 +147,6 @@ Setup slack at SS in ps:
      - +310.3
      - ``fab_rst_n`` to its synchronizer
 
-The grade takes 91 ps from every path between registers, 55 ps from the inside share of a ``sh_``
-path and 41 ps from that of a ``fab_`` path. The fabric group loses most, because its worst path
-starts at ``fab_req_ready`` and its budget inside shrinks from 420 to 379 ps.
+With ideal clocks a clock gate's enable has the whole cycle, so the placed columns do not see what
+the tree takes from those paths. The grade takes 91 ps from every path between registers, 55 ps from
+the inside share of a ``sh_`` path and 41 ps from that of a ``fab_`` path.

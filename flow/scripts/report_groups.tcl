@@ -37,9 +37,10 @@ set groups {
 }
 
 # Scan inputs and enables are left out: in func they are held by case analysis, and the shift mode's
-# paths are another mode's.
+# paths are another mode's. The enables of the clock gates are endpoints too (gating checks).
 set endpoints {}
-foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"]] {
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"] $gate_enables] {
   set name [get_full_name $pin]
   if {[get_property $pin is_clock] || [regexp {/(SI|SE)$} $name]} {
     continue

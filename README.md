@@ -15,31 +15,26 @@ the dark blocks, with the sixteen banks in two rows across the middle, the read 
 above them, and the write path, its six register files and the generators in the south band.
 `runs/tge_place.png` shows the placement by unit.
 
-**Status: release 1.0, SIGNOFF PASS with the release bars (runs/release_1_0.rst).** Release 1.0
-is the commit that adds runs/release_1_0.rst; its build inputs equal 2d67a8c's. The RTL is frozen
-(runs/rtl_freeze.rst) with the outline 235.494 x 168.210 um; it changed after freeze for the IR and
-setup misses of the second run (runs/closure_first.rst: a clock gate on every macro port,
-registered gate enables in the request skid). The release run built the flow from an empty build
-folder of a clean clone, at 7222900 through the ECO and at 2d67a8c from the final stage on (the GDS
-stream's fix: the first part had streamed a GDS without vias), with `make -j2 signoff
-SIGNOFF_FLAGS=--release`. Every project check passed, and its signoff run ended `SIGNOFF PASS tge:
-30 passed; not applicable: frozen, antenna, levels, faults`, with `lock` compared, the committed
-`views/` equal to the rebuilt ones (`rebuilt`, 11 of 11) and every figure of `runs/signoff.csv`
-measured again (`record`). `signoff/pending` is empty. CI (`.ci/run` in a clean clone, empty HOME)
-passed at 2d67a8c.
-
-Every stage log of the release run equals that of the sixth run to GDS (runs/closure_fifth.rst,
-520ea0c), the ECO's included, from another checkout folder (runs/repeatability.rst), and 105 of the
-106 figures of its sign-off report are the sixth run's to the last digit (the other is a
-simulation's run time). The figures below are therefore those of both runs.
+**Status: release 1.0 is signed off at 1.0 GHz; the 1.1 GHz grade `tge_1g1` is open.** Release 1.0
+(runs/release_1_0.rst) ended `SIGNOFF PASS tge: 30 passed` with the release bars, and its layout
+is the signed-off one. The grade `tge_1g1` (core_clk at 909 ps with the same port shares of the
+cycle, signoff/tge_1g1.toml) is judged on the same layout as `tge`, and `make signoff` runs both.
+Release 1.0's layout misses the grade's setup by 74.5 ps at SS (runs/grade_measure.rst). The RTL
+has since been changed for the grade (the sequencer's setup step, the generators' step control,
+the request skid, the return path and the clock-gate enables; runs/grade_rtl.rst), and the flow
+now closes every stage against the grade's constraints. That RTL has been taken to global route
+only: no layout of it has been through the whole run, so `views/` and `runs/signoff.csv` are still
+release 1.0's, and the open items stand in `tb/pending`. CI (`.ci/run` in a clean clone, empty
+HOME) passes on the current commit.
 
 ## Targets and results
 
-Figures come from the sixth run to GDS (runs/closure_fifth.rst, 520ea0c, build/flow/6_final.*): its
-whole signoff run (report.json, runs/signoff.csv), the flow's reports, and the project's checks in
-its `make signoff`, unless the row names another run. The release run (runs/release_1_0.rst,
-7222900 and 2d67a8c) measured every figure of the sixth run again with the same value. Figures
-through the macros rest on typical-only SRAM views and are estimates.
+The table below is release 1.0's, at 1.0 GHz. Its figures come from the sixth run to GDS
+(runs/closure_fifth.rst, 520ea0c, build/flow/6_final.*): its whole signoff run (report.json,
+runs/signoff.csv), the flow's reports, and the project's checks in its `make signoff`, unless the
+row names another run. The release run (runs/release_1_0.rst, 7222900 and 2d67a8c) measured every
+figure of the sixth run again with the same value. Figures through the macros rest on typical-only
+SRAM views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,6 +47,7 @@ through the macros rest on typical-only SRAM views and are estimates.
 | instances | about 48,000 (ceiling 96,000) | 48,610 placed (no taps or fill), 47,913 in the final report | flow reports, closure_fifth |
 | outline | 48% at 1.4:1, frozen at RTL freeze | 235.494 x 168.210 um, 39,612.4 um² | runs/rtl_freeze.rst |
 | utilization | 48% at the floorplan | 47.34% at the floorplan, 49.70% final (cells, taps and macros) | flow reports, closure_fifth |
+| mutants caught, coverage, current RTL | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 99.80% lines, 99.76% branches | make ci at 31ac1ba |
 | SLVT share | <= 25% of instances | 21.1% | flow/check_vt.py, closure_fifth |
 | port registers | within 50 ps of the mean clock arrival | 39.2 ps at SS (0 of 1,426 over) | signoff clocks, closure_fifth |
 | clock-pin slew at TT | <= 60 ps | 34.8 ps, 0 of 7,320 pins over | signoff clocks, closure_fifth |
@@ -63,8 +59,23 @@ through the macros rest on typical-only SRAM views and are estimates.
 | router violations | 0 | 0 (detailed route and ECO route) | flow logs and signoff routing, closure_fifth |
 | clock gating | throughout | 6,330 of 7,320 flops (86.5%), 28 of 28 macro clock pins; every ungated group has its reason | make check-clock-gating, closure_fifth |
 | scan chains | 8, every chain shifts | 7 x 1,019-1,020 + 184 flops; shift, and load-capture-unload (64 patterns, 0 mismatches) | tests/scan, closure_fifth |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at route_second; 30 of 30 on the current RTL once test=core_reset checks that all 64 tags return after the resets (29 of 30 before) | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at route_second; 30 of 30 on release 1.0's RTL once test=core_reset checks that all 64 tags return after the resets (29 of 30 before) | signoff mutants |
 | coverage | 90% of lines and branches | 99.80% lines, 99.76% branches (also at 2eef486) | signoff coverage |
+
+### The 1.1 GHz grade
+
+`tge_1g1` has the limits of `tge` with core_clk at 909 ps, port budgets of 40% (`sh_`) and 55%
+(`fab_`) of the cycle outside, and the macro power scaled to 3.3, 1.1 and 0.55 mW. It is not signed
+off. What has been measured:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core_clk setup at SS, release 1.0's layout | 909 ps, slack >= 0 | -74.5 ps, 52 endpoints (routed, before its ECO; +16.5 ps at 1,000 ps on the same database) | sign-off timing, grade_measure |
+| core_clk setup, current RTL | 909 ps, slack >= 0 | +8.2 ps after the global route repair, no endpoint failing (not routed in detail; release 1.0's RTL in the same flow +11.4 ps) | flow's global route, grade_rtl |
+| sustained gather, reads, read latency at 909 ps | 32 B/cycle, 128 B/cycle, 4 cycles | 32.00, 128.00, 4 (current RTL) | signoff bench (tge_1g1), test=workload |
+| mutants caught, coverage, current RTL | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 99.80% lines, 99.76% branches | make ci at 31ac1ba |
+| SLVT share | <= 25% of instances | 18.8% at global route (current RTL) | grade_rtl |
+| hold, clock slew, port skew, IR at the scaled macro power | as for tge | not measured: no layout of the current RTL has been routed | |
 
 ## Layout of the repository
 
@@ -119,7 +130,23 @@ changes. After a change to the layout, `make views` copies the new small views i
 
 ## Open items
 
-`signoff/pending` is empty.
+The open items of sign-off stand in `tb/pending` (the one list, which the lock allows for the
+grade):
+
+- `tge_1g1:slack`: release 1.0's layout misses the grade by 74.5 ps; the current RTL has reached
+  global route only (+8.2 ps there), and the clock-gate enables of staging and the banks are now
+  its limit (runs/grade_rtl.rst).
+- `tge:rebuilt`, `tge_1g1:rebuilt`, `tge:record`, `tge_1g1:record`: `views/` and
+  `runs/signoff.csv` are release 1.0's until the whole run of the current RTL, after which
+  `make views` and `SIGNOFF_FLAGS=--record` renew them. Until then `make signoff` on this commit
+  can end in SIGNOFF OPEN for `tge` at best, and its layout has not been built.
+- `handoff_grade_views`: `make handoff` writes no Liberty or hand-off SDC of the grade's func mode.
+- `bench_core_reset_length`: the locked bench holds `core_rst_n` low for 40 cycles, which at 909 ps
+  is 36.4 ns, under the 4 ring periods that the interface requires, so no bench run tests a core
+  reset at its minimum length in the grade.
+
+Other open points:
+
 
 - The release run is one build from an empty build folder whose final stage (fill, final report,
   GDS stream) was built again at 2d67a8c after the stream's fix; no uninterrupted run from an empty
