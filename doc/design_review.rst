@@ -212,4 +212,6 @@ specification* and *tge interface*, and the last column names the run or check t
        but the sequencer takes three cycles per multiplier bit, about 360.
      - low
      - *tge specification*, Descriptor unit, derives 360 cycles and 361 to the first pixel.
-     - the derivation only: no bench run prints the setup length
+     - no bench run prints the setup length; a simulation outside the bench measured 364 cycles
+       from the GO write to the first pixel and 372 to the first fabric request of the workload,
+       before and after the sequencer's rework

@@ -73,7 +73,7 @@ set reasons {
   }
   accepted "enable shared by fewer flops than the four that synthesis gates (TGE_CLOCK_GATE_MIN_FLOPS)" {
     u_gather/g_agen*.u_agen/carry u_gather/u_descriptor/g_sequencer*.u_pixel_seq/carry
-    u_gather/u_descriptor/g_sequencer*.u_pixel_seq/shift_bit u_gather/u_descriptor/g_sequencer*.u_pixel_seq/advance
+    u_gather/u_descriptor/g_sequencer*.u_pixel_seq/advance
     u_gather/u_descriptor/g_sequencer*.u_pixel_seq/advance_held u_gather/u_descriptor/g_sequencer*.u_pixel_seq/final_add
     u_gather/u_descriptor/g_sequencer*.u_pixel_seq/setup_carry u_gather/g_agen*.u_agen/buffer_slot
     u_write_path/u_pending/read_high

@@ -18,7 +18,14 @@ Pixel sequencer and descriptor
   no binary decode or bit select stands in front of ``setup_term``. The walk adds the low halves of
   its three next pointers in parallel and loads the advance every walk cycle, so the take no longer
   enables it. Each slot offers its pixel from its own registers, and the descriptor's registers take
-  the core reset through a local register.
+  the core reset through a local register. The setup keeps its 360 cycles (364 from the GO write
+  to the first pixel, 372 to the first fabric request of the workload, measured in a simulation
+  outside the bench before and after). A setup of one cycle per multiplier bit (140 cycles to the
+  first pixel) was tried and failed the locked workload run at 909 ps ("written-bytes window of 1536
+  cycles is too short"): the bench opens its gather window at the first tile completion after both
+  GO responses are back over the ring, and with the short setup slot 1's first tile ends before
+  that, so the window holds three tile intervals instead of four. A sweep failed up to 220 cycles to
+  the first pixel and passed from 230, so the locked bench depends on the setup length at 909 ps.
 Generators
   One flag register for each phase and each kind of step, the adder always on the sector pointer,
   and the pixel bus registered once in the gather unit. The four-cycle step and the rate are
