@@ -25,7 +25,7 @@ the request skid, the return path and the clock-gate enables; runs/grade_rtl.rst
 now closes every stage against the grade's constraints. That RTL has been taken to global route
 only: no layout of it has been through the whole run, so `views/` and `runs/signoff.csv` are still
 release 1.0's, and the open items stand in `tb/pending`. CI (`.ci/run` in a clean clone, empty
-HOME) passes on the current commit.
+HOME) passed at 31ac1ba in 21 minutes; the commits after it change no file that CI reads.
 
 ## Targets and results
 
