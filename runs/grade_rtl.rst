@@ -137,3 +137,18 @@ After global route the design has 50,314 cells (7,260.2 um2) with 18.8% SLVT, ag
 (6,913.1 um2) and 20.9% for release 1.0's RTL in the same flow (runs/grade_flow.rst): 5.0% more
 cell area. Its figures rest on the typical-only
 SRAM views and are estimates.
+
+The same flow on the final RTL of this work (e3dc115, with both later changes), 8 threads, after
+the global-route repair::
+
+    after repair
+    worst slack max 13.60
+    worst slack min -14.52
+    tns max 0.00
+
+Setup is +13.6 ps, again on ``wr_valid`` into a bank's read gate, but hold misses by 14.5 ps at the
+fast corner on a generator's ``select_tap`` into ``move_tap``, two flag registers of the new step
+control side by side. The global-route repair left it, and it must be mended before detailed
+routing. At placement this run read +95.9 ps for the fabric group, +152.2 for the descriptor, +193.7
+for the generators and +175.0 for staging; the placement figures of the same logic move by about
+60 ps from run to run.

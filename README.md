@@ -71,7 +71,7 @@ off. What has been measured:
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk setup at SS, release 1.0's layout | 909 ps, slack >= 0 | -74.5 ps, 52 endpoints (routed, before its ECO; +16.5 ps at 1,000 ps on the same database) | sign-off timing, grade_measure |
-| core_clk setup, current RTL | 909 ps, slack >= 0 | +8.2 ps after the global route repair, no endpoint failing (not routed in detail; release 1.0's RTL in the same flow +11.4 ps) | flow's global route, grade_rtl |
+| core_clk setup, current RTL | 909 ps, slack >= 0 | +13.6 ps after the global route repair (e3dc115; +8.2 ps at aaf8ffe), hold -14.5 ps there on one generator flag pair; not routed in detail (release 1.0's RTL in the same flow +11.4 ps) | flow's global route, grade_rtl |
 | sustained gather, reads, read latency at 909 ps | 32 B/cycle, 128 B/cycle, 4 cycles | 32.00, 128.00, 4 (current RTL) | signoff bench (tge_1g1), test=workload |
 | mutants caught, coverage, current RTL | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 99.80% lines, 99.76% branches | make ci at 31ac1ba |
 | SLVT share | <= 25% of instances | 18.8% at global route (current RTL) | grade_rtl |
@@ -134,8 +134,8 @@ The open items of sign-off stand in `tb/pending` (the one list, which the lock a
 grade):
 
 - `tge_1g1:slack`: release 1.0's layout misses the grade by 74.5 ps; the current RTL has reached
-  global route only (+8.2 ps there), and the clock-gate enables of staging and the banks are now
-  its limit (runs/grade_rtl.rst).
+  global route only (+13.6 ps setup and -14.5 ps hold there), and the clock-gate enables of
+  staging and the banks are now its setup limit (runs/grade_rtl.rst).
 - `tge:rebuilt`, `tge_1g1:rebuilt`, `tge:record`, `tge_1g1:record`: `views/` and
   `runs/signoff.csv` are release 1.0's until the whole run of the current RTL, after which
   `make views` and `SIGNOFF_FLAGS=--record` renew them. Until then `make signoff` on this commit
