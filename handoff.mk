@@ -16,10 +16,12 @@ ifeq ($(abspath $(HANDOFF_DB)),$(abspath $(FLOW_BUILD)/6_final.odb))
   HANDOFF_LAYOUT = final
 endif
 
-HANDOFF_MODES = func shift
+# func and shift of tge at 1.0 GHz, and 1g1_func, the func mode of the 1.1 GHz grade tge_1g1 on the
+# same layout (flow/constraints/tge_1g1_func.sdc); shift is shared by both grades.
+HANDOFF_MODES = func shift 1g1_func
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),tge_$(mode)_ss.lib tge_$(mode)_tt.lib tge_$(mode)_ff.lib)
 # the small views that are committed under views/
-HANDOFF_COMMITTED = tge.lef tge.pins tge.scan tge_func.sdc tge_shift.sdc $(HANDOFF_LIBS)
+HANDOFF_COMMITTED = tge.lef tge.pins tge.scan $(foreach mode,$(HANDOFF_MODES),tge_$(mode).sdc) $(HANDOFF_LIBS)
 HANDOFF_VIEWS = tge.gds tge.v tge.spef $(HANDOFF_COMMITTED)
 VIEWS_DIR ?= views
 HANDOFF_ENV = TGE_ROOT=$(CURDIR) TGE_FLOW_DIR=$(abspath $(HANDOFF_FLOW_DIR)) TGE_THREADS=$(HANDOFF_THREADS) \
@@ -60,8 +62,12 @@ endif
 	$(call handoff_liberty,shift,slow,ss)
 	$(call handoff_liberty,shift,typical,tt)
 	$(call handoff_liberty,shift,fast,ff)
+	$(call handoff_liberty,1g1_func,slow,ss)
+	$(call handoff_liberty,1g1_func,typical,tt)
+	$(call handoff_liberty,1g1_func,fast,ff)
 	$(call handoff_sdc,func)
 	$(call handoff_sdc,shift)
+	$(call handoff_sdc,1g1_func)
 	$(call handoff_session,handoff_scan,scan,TGE_HANDOFF_SCAN=$(abspath $(HANDOFF_DIR))/tge.scan)
 	ls -l $(HANDOFF_DIR)
 
@@ -118,6 +124,10 @@ check-handoff: handoff
 	grep -q "^FAIL sdc/func/ss/budgets: " $(HANDOFF_DIR)/faults/sdc_latency.log
 	$(call handoff_fault,sdc_output_sign,1,sdc)
 	grep -q "^FAIL sdc/func/ss/budgets: .*sh_done\[0\] setup" $(HANDOFF_DIR)/faults/sdc_output_sign.log
+	$(call handoff_fault,sdc_grade_output_sign,1,sdc)
+	grep -q "^FAIL sdc/1g1_func/ss/budgets: .*sh_done\[0\] setup" $(HANDOFF_DIR)/faults/sdc_grade_output_sign.log
+	$(call handoff_fault,lib_grade_corner,1,liberty)
+	grep -q "^FAIL liberty/1g1_func/corners: " $(HANDOFF_DIR)/faults/lib_grade_corner.log
 	$(call handoff_fault,scan_swapped,1,scan)
 	grep -q "^FAIL scan/chains: chain 3 position 10: " $(HANDOFF_DIR)/faults/scan_swapped.log
 	$(call handoff_fault,scan_polarity,1,scan)

@@ -176,8 +176,12 @@ One layout serves two grades. ``tge`` runs ``core_clk`` at 1.0 GHz, and ``tge_1g
 ps) with the same shares of the cycle outside the block on ``sh_`` (40%, 364 ps) and ``fab_`` (55%,
 500 ps). The ring, ``ring_clk`` and the shift mode are the same in both. The constraints of the
 grade are ``flow/constraints/tge_1g1_func.sdc``. Its macro power is 3.3, 1.1 and 0.55 mW for the
-three macro types. The grade is not signed off yet, and the hand-off views below are those of
-``tge`` at 1.0 GHz: no Liberty model or hand-off SDC of the grade is written yet.
+three macro types. ``make handoff`` writes the grade's functional views beside those of ``tge``:
+the timing models ``tge_1g1_func_ss.lib``, ``tge_1g1_func_tt.lib`` and ``tge_1g1_func_ff.lib`` and
+the stand-alone constraints ``tge_1g1_func.sdc``, from the same layout, netlist and SPEF. The LEF,
+pin order, scan description and the shift views serve both grades. A chip that runs the slice at
+1.1 GHz reads the ``tge_1g1_func`` views in place of the ``tge_func`` ones and nothing else
+changes.
 
 Hand-off views
 ==============
@@ -202,12 +206,14 @@ once checked, into ``views/`` for committing.
      - LEF abstract: outline, signal and supply pins, obstructions by layer (below)
      - yes
    * - ``tge_func_ss.lib``, ``tge_func_tt.lib``, ``tge_func_ff.lib``, ``tge_shift_ss.lib``,
-       ``tge_shift_tt.lib``, ``tge_shift_ff.lib``
+       ``tge_shift_tt.lib``, ``tge_shift_ff.lib``, ``tge_1g1_func_ss.lib``,
+       ``tge_1g1_func_tt.lib``, ``tge_1g1_func_ff.lib``
      - timing models of each mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
-       libraries ``tge_func_ss`` to ``tge_shift_ff``, each with the cell ``tge``
+       libraries ``tge_func_ss`` to ``tge_1g1_func_ff``, each with the cell ``tge``; ``1g1_func`` is
+       the functional mode of the 1.1 GHz grade
      - yes
-   * - ``tge_func.sdc``, ``tge_shift.sdc``
-     - stand-alone constraints of the two modes, with the port budgets as numbers (below)
+   * - ``tge_func.sdc``, ``tge_shift.sdc``, ``tge_1g1_func.sdc``
+     - stand-alone constraints of the three modes, with the port budgets as numbers (below)
      - yes
    * - ``tge.pins``
      - pin order: edge, layer and place along the edge of every signal pin

@@ -11,11 +11,13 @@ import sys
 import tempfile
 
 CORNERS = (("ss", "slow"), ("tt", "typical"), ("ff", "fast"))
-MODES = ("func", "shift")
+# func and shift of tge at 1.0 GHz, and 1g1_func, the func mode of the 1.1 GHz grade tge_1g1
+MODES = ("func", "shift", "1g1_func")
 LIBRARIES = [f"tge_{mode}_{tag}.lib" for mode in MODES for tag, _ in CORNERS]
-FILES = ["tge.gds", "tge.v", "tge.spef", "tge_func.sdc", "tge_shift.sdc", "tge.pins", "tge.lef", "tge.scan"] + LIBRARIES
+SDCS = [f"tge_{mode}.sdc" for mode in MODES]
+FILES = ["tge.gds", "tge.v", "tge.spef"] + SDCS + ["tge.pins", "tge.lef", "tge.scan"] + LIBRARIES
 # the small views that are committed, each of which names its generator on its first line
-COMMITTED = ["tge.lef", "tge.pins", "tge.scan", "tge_func.sdc", "tge_shift.sdc"] + LIBRARIES
+COMMITTED = ["tge.lef", "tge.pins", "tge.scan"] + SDCS + LIBRARIES
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 TIME_LIMIT = 600
 # Largest gap between a port's slack under the hand-off SDC and under the sign-off SDC, both without
@@ -54,8 +56,8 @@ GROUPS = [
 
 
 def groups(mode):
-    """The port groups with the arcs that the model of a mode must have."""
-    if mode == "func":
+    """The port groups with the arcs that the model of a mode must have; both grades' func alike."""
+    if mode in ("func", "1g1_func"):
         return GROUPS
     return [(name, pattern, HELD_INPUT if name in ("shader inputs", "fabric inputs") else required)
             for name, pattern, required in GROUPS]

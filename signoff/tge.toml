@@ -17,19 +17,3 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
-# hand-off views of the 1.0 GHz functional mode
-[[rebuilt]]
-committed = "views/tge_func.sdc"
-built = "build/handoff/tge_func.sdc"
-
-[[rebuilt]]
-committed = "views/tge_func_ss.lib"
-built = "build/handoff/tge_func_ss.lib"
-
-[[rebuilt]]
-committed = "views/tge_func_tt.lib"
-built = "build/handoff/tge_func_tt.lib"
-
-[[rebuilt]]
-committed = "views/tge_func_ff.lib"
-built = "build/handoff/tge_func_ff.lib"

@@ -148,7 +148,9 @@ what = "constant_output"
 names = ["fab_req_addr[0]", "fab_req_addr[1]", "fab_req_addr[2]", "fab_req_addr[3]", "fab_req_addr[4]"]
 reason = "sector addresses are 32-byte aligned, so the five low address bits are always 0"
 
-# hand-off views committed under views/ by 'make views', against those of the build just checked
+# hand-off views committed under views/ by 'make views', against those of the build just checked;
+# both grades come from one layout, so each configuration compares every view, both grades' func
+# views included
 [[rebuilt]]
 committed = "views/tge.lef"
 built = "build/handoff/tge.lef"
@@ -176,3 +178,35 @@ built = "build/handoff/tge_shift_tt.lib"
 [[rebuilt]]
 committed = "views/tge_shift_ff.lib"
 built = "build/handoff/tge_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/tge_func.sdc"
+built = "build/handoff/tge_func.sdc"
+
+[[rebuilt]]
+committed = "views/tge_func_ss.lib"
+built = "build/handoff/tge_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/tge_func_tt.lib"
+built = "build/handoff/tge_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/tge_func_ff.lib"
+built = "build/handoff/tge_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/tge_1g1_func.sdc"
+built = "build/handoff/tge_1g1_func.sdc"
+
+[[rebuilt]]
+committed = "views/tge_1g1_func_ss.lib"
+built = "build/handoff/tge_1g1_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/tge_1g1_func_tt.lib"
+built = "build/handoff/tge_1g1_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/tge_1g1_func_ff.lib"
+built = "build/handoff/tge_1g1_func_ff.lib"

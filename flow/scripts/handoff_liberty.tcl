@@ -5,7 +5,7 @@ if {[llength $corners] != 1} {
 }
 set corner $corners
 set mode $::env(TGE_MODE)
-if {$mode ni {func shift}} {
+if {$mode ni {func shift 1g1_func}} {
   error "handoff_liberty: no mode '$mode'"
 }
 set tag [dict get {slow ss typical tt fast ff} $corner]

@@ -109,6 +109,11 @@ def output_sign(text):
     return replace(text, r"-max \[expr \{400 - \$core_clk_latency\}\] \$sh_outputs", "-max [expr {400 + $core_clk_latency}] $sh_outputs")
 
 
+# the same in the grade's SDC, whose shader budget is 364 ps
+def grade_output_sign(text):
+    return replace(text, r"-max \[expr \{364 - \$core_clk_latency\}\] \$sh_outputs", "-max [expr {364 + $core_clk_latency}] $sh_outputs")
+
+
 def cell_lines(lines, chain):
     return [index for index, line in enumerate(lines) if line.startswith(f"cell {chain} ")]
 
@@ -156,12 +161,14 @@ fault("lib_shift_arcs", "tge_shift_ss.lib", without_timing("scan_in[3]"))
 fault("lib_truncated", "tge_func_ss.lib", truncated)
 fault("lib_corner", "tge_func_ff.lib", slow_as_fast("func"))
 fault("lib_shift_corner", "tge_shift_ff.lib", slow_as_fast("shift"))
+fault("lib_grade_corner", "tge_1g1_func_ff.lib", slow_as_fast("1g1_func"))
 fault("missing_spef", "tge.spef", None)
 fault("sdc_sourced", "tge_func.sdc", sourced)
 fault("sdc_unmatched", "tge_func.sdc", unmatched)
 fault("sdc_unconstrained", "tge_shift.sdc", unconstrained)
 fault("sdc_latency", "tge_func.sdc", swapped_latency)
 fault("sdc_output_sign", "tge_func.sdc", output_sign)
+fault("sdc_grade_output_sign", "tge_1g1_func.sdc", grade_output_sign)
 fault("scan_swapped", "tge.scan", scan_swapped)
 fault("scan_polarity", "tge.scan", scan_polarity)
 fault("scan_short", "tge.scan", scan_short)
