@@ -7,7 +7,22 @@ Since release 1.0: the 1.1 GHz grade
 Not released. The grade ``tge_1g1`` (signoff/tge_1g1.toml, its locked limits and
 ``flow/constraints/tge_1g1_func.sdc``) is judged on the same layout as ``tge``. Release 1.0's
 layout misses it by 74.5 ps at SS (runs/grade_measure.rst), and the changes below answer the paths
-of that measurement. No layout of them has been through the whole run.
+of that measurement. The layout of these changes has been through the whole run once, in a build
+folder that held its stages through global route (runs/grade_layout.rst); no release run from an
+empty build folder has been made of it.
+
+Layout (runs/grade_layout.rst)
+  * The layout of this RTL, closed at 909 ps: +17.6 ps of setup at SS for the grade and +77.1 ps for
+    ``tge``, hold +6.5 ps at FF, 50,170 cells, 18.5% SLVT, IR drop 2.05% at the grade. Every check
+    of ``tge``'s signoff run passed but the rows of its stale record and views, since renewed. The
+    grade misses one port register's skew (48.6 ps against 45.45 ps), which stays open.
+
+Hand-off
+  * ``make handoff`` writes the grade's functional views beside those of ``tge``: timing models
+    ``tge_1g1_func_ss.lib``, ``tge_1g1_func_tt.lib``, ``tge_1g1_func_ff.lib`` and the stand-alone
+    ``tge_1g1_func.sdc``. ``check-handoff`` holds them as it holds the func views, and both
+    configurations compare every committed view. ``views/`` now holds the views of the grade's
+    layout (runs/grade_layout.rst), no longer release 1.0's.
 
 Flow
   * Every stage closes against the grade's func SDC (``flow_sdc`` in ``flow/settings.tcl``), with the

@@ -157,8 +157,18 @@ route of the placed design, and DRC counts appear once the design is routed.
      - not routed
      - 7,260.2
      - not read
+   * - `grade_layout <grade_layout.rst>`_
+     - 5182155 (RTL of 337b61f)
+     - routed, ECO, filled, GDS; sign-off of both grades
+     - +17.6 / 0 (sign-off, SS, 909 ps); +77.1 at 1,000 ps
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,262.7
+     - 50.69%
 
 Other records: `repeatability <repeatability.rst>`_ (why two runs gave different layouts, and the
 fixes), `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks
 <pdn_stacks.rst>`_ (the missing via stacks). ``signoff.csv`` holds the main figures of the whole
-sign-off of closure_fifth, written by ``make -j2 signoff SIGNOFF_FLAGS=--record``.
+sign-off of grade_layout for both configurations (``tge`` and ``tge_1g1``), written by ``signoff run
+... --record`` on that layout.

@@ -54,8 +54,8 @@ set_load 10 [concat [get_ports {core_clk ring_clk scan_en core_rst_n ring_rst_n}
 if {![info exists ::tge_corner]} {
   set ::tge_corner ss
 }
-set core_clk_latency [dict get {ss 403.1 tt 301.4 ff 243.6} $::tge_corner]
-set ring_clk_latency [dict get {ss 163.6 tt 121.3 ff 97.6} $::tge_corner]
+set core_clk_latency [dict get {ss 407.1 tt 304.6 ff 246.6} $::tge_corner]
+set ring_clk_latency [dict get {ss 170.4 tt 126.5 ff 101.8} $::tge_corner]
 
 # shader read port, north edge
 set_input_delay -clock core_clk -max [expr {400 + $core_clk_latency}] $sh_inputs

@@ -50,8 +50,8 @@ set_load 10 [concat [all_inputs] [all_outputs]]
 if {![info exists ::tge_corner]} {
   set ::tge_corner ss
 }
-set core_clk_latency [dict get {ss 403.1 tt 301.4 ff 243.6} $::tge_corner]
-set ring_clk_latency [dict get {ss 163.6 tt 121.3 ff 97.6} $::tge_corner]
+set core_clk_latency [dict get {ss 407.1 tt 304.6 ff 246.6} $::tge_corner]
+set ring_clk_latency [dict get {ss 170.4 tt 126.5 ff 101.8} $::tge_corner]
 
 # functional ports
 # While the chains shift, the tester holds the shader and fabric ports still, so they have no

@@ -10,22 +10,25 @@ build fails on any instance of it).
 
 ![routed tge](runs/tge_route.png)
 
-The routed layout of the sixth run to GDS (runs/closure_fifth.rst), from its GDS: the 22 macros are
-the dark blocks, with the sixteen banks in two rows across the middle, the read path's north band
-above them, and the write path, its six register files and the generators in the south band.
-`runs/tge_place.png` shows the placement by unit.
+The routed layout of the grade's RTL (runs/grade_layout.rst), from its GDS: the 22 macros are the
+dark blocks, with the sixteen banks in two rows across the middle, the read path's north band above
+them, and the write path, its six register files and the generators in the south band.
+`runs/tge_place.png` shows release 1.0's placement by unit.
 
-**Status: release 1.0 is signed off at 1.0 GHz; the 1.1 GHz grade `tge_1g1` is open.** Release 1.0
-(runs/release_1_0.rst) ended `SIGNOFF PASS tge: 30 passed` with the release bars, and its layout
-is the signed-off one. The grade `tge_1g1` (core_clk at 909 ps with the same port shares of the
-cycle, signoff/tge_1g1.toml) is judged on the same layout as `tge`, and `make signoff` runs both.
-Release 1.0's layout misses the grade's setup by 74.5 ps at SS (runs/grade_measure.rst). The RTL
-has since been changed for the grade (the sequencer's setup step, the generators' step control,
-the request skid, the return path and the clock-gate enables; runs/grade_rtl.rst), and the flow
-now closes every stage against the grade's constraints. That RTL has been taken to global route
-only: no layout of it has been through the whole run, so `views/` and `runs/signoff.csv` are still
-release 1.0's, and the open items stand in `tb/pending`. CI (`.ci/run` in a clean clone, empty
-HOME) passed at 31ac1ba in 21 minutes; the commits after it change no file that CI reads.
+**Status: release 1.0 (3157fc9) is the released, signed-off layout; the layout of the current RTL
+has been through the whole run once and the 1.1 GHz grade `tge_1g1` is open on one item.** Release
+1.0 (runs/release_1_0.rst) ended `SIGNOFF PASS tge: 30 passed` with the release bars. The RTL has
+since been changed for the grade (runs/grade_rtl.rst), and its layout, closed against the grade's
+constraints, went through detailed route, the ECO, the GDS and the signoff run of both
+configurations (runs/grade_layout.rst): `tge` passed every check but the stale rows of its record
+and views (both since renewed: `runs/signoff.csv` by that run's `--record`, `views/` from its
+checked hand-off views, and `rebuilt` then passed 15 of 15); `tge_1g1` meets setup (+17.6 ps at SS
+at 909 ps, from -74.5 ps on release 1.0's layout) and hold, and misses one item, the skew of one
+port register (48.6 ps against 45.45 ps). No whole run has been made since those files were
+renewed, and no release run from an empty build folder has been made of this layout, so until then
+release 1.0's layout stays the signed-off one. CI (`.ci/run` in a clean clone, empty HOME) passed at
+5182155 in 24 minutes; the commits after it change no file that CI reads but `tb/pending`, whose
+rows the lock check accepts.
 
 ## Targets and results
 
@@ -66,16 +69,24 @@ SRAM views and are estimates.
 
 `tge_1g1` has the limits of `tge` with core_clk at 909 ps, port budgets of 40% (`sh_`) and 55%
 (`fab_`) of the cycle outside, and the macro power scaled to 3.3, 1.1 and 0.55 mW. It is not signed
-off. What has been measured:
+off. The figures of the current layout come from its signoff runs (runs/grade_layout.rst, stage
+inputs of 5182155, RTL of 337b61f), with `tge`'s beside them; figures through the macros are
+estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core_clk setup at SS, release 1.0's layout | 909 ps, slack >= 0 | -74.5 ps, 52 endpoints (routed, before its ECO; +16.5 ps at 1,000 ps on the same database) | sign-off timing, grade_measure |
-| core_clk setup, current RTL | 909 ps, slack >= 0 | +13.6 ps after the global route repair (e3dc115; +8.2 ps at aaf8ffe), hold -14.5 ps there on one generator flag pair; not routed in detail (release 1.0's RTL in the same flow +11.4 ps) | flow's global route, grade_rtl |
-| sustained gather, reads, read latency at 909 ps | 32 B/cycle, 128 B/cycle, 4 cycles | 32.00, 128.00, 4 (current RTL) | signoff bench (tge_1g1), test=workload |
-| mutants caught, coverage, current RTL | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 99.80% lines, 99.76% branches | make ci at 31ac1ba |
-| SLVT share | <= 25% of instances | 18.8% at global route (current RTL) | grade_rtl |
-| hold, clock slew, port skew, IR at the scaled macro power | as for tge | not measured: no layout of the current RTL has been routed | |
+| target | limit | tge_1g1 (909 ps) | tge (1.0 GHz), same layout | run |
+|---|---|---|---|---|
+| core_clk setup at SS, release 1.0's layout | slack >= 0 | -74.5 ps, 52 endpoints (routed, before its ECO) | +16.5 ps on the same database | sign-off timing, grade_measure |
+| core_clk setup at SS, current layout | slack >= 0 | +17.6 ps (descriptor size into a sequencer column limit) | +77.1 ps (`fab_req_ready` into the skid) | signoff slack, grade_layout |
+| hold at FF | slack >= 0 | +6.5 ps (func), +7.9 ps (shift) | +6.5 ps (func) | signoff slack, grade_layout |
+| port registers at SS | within 5% of the period of the mean clock arrival | 48.6 ps against 45.45, 1 of 1,426 over: **open** | 48.6 ps against 50, 0 over | signoff clocks, grade_layout |
+| clock-pin slew at TT | <= 60 ps | 38.5 ps, 0 of 7,724 pins over | the same | signoff clocks, grade_layout |
+| power on the workload at TT | recorded | 92.6 mW | 85.1 mW | signoff power, grade_layout |
+| static IR drop | <= 3% per rail | 2.05% VDD, 1.76% VSS | 1.88% VDD, 1.61% VSS | signoff ir, grade_layout |
+| sustained gather, reads, read latency | 32 B/cycle, 128 B/cycle, 4 cycles | 32.00, 128.00, 4 | 32.00, 128.00, 4 | signoff bench, grade_layout |
+| SLVT share | <= 25% of instances | 18.5% (9,290 of 50,170) | the same | flow/check_vt.py, grade_layout |
+| cells, area, utilization | about 48,000 | 50,170 in the final report, 7,262.7 um² of cells, 50.69% | the same | flow reports, grade_layout |
+| DRC, LVS, equivalence, gate-level simulation, crossings | clean | pass | pass | signoff, grade_layout |
+| mutants caught, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 20 of 20; 99.80% lines, 98.80% branches (the bench at 909 ps) | 30 of 30 and 20 of 20; 99.80% lines, 99.76% branches | signoff, grade_layout |
 
 ## Layout of the repository
 
@@ -105,7 +116,7 @@ CI). Build products go to `build/`.
 | `make bench` | the testbench runs through signoff |
 | `make place`, `make final` | the flow to placement, or on through the clock tree and routing to the GDS, into `build/flow/` |
 | `make -j2 signoff` | the layout to GDS, then the project's own checks on it (scan shift, load-capture-unload and coverage, clock gating, four-state reset, SLVT share, withdrawn macro, floorplan, hand-off views), then the whole signoff run, which compares the committed views with those just built; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make handoff`, `make check-handoff`, `make views` | the hand-off views (GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF, stand-alone SDC, pin order, scan description) into `build/handoff/` from the final layout, then their check and its bad inputs, then the small views copied into `views/` (doc/integration.rst, Hand-off views) |
+| `make handoff`, `make check-handoff`, `make views` | the hand-off views (GDS, LEF, Liberty of func, shift and the grade's 1g1_func at SS, TT and FF, netlist, SPEF, stand-alone SDCs, pin order, scan description) into `build/handoff/` from the final layout, then their check and its bad inputs, then the small views copied into `views/` (doc/integration.rst, Hand-off views) |
 | `make report-groups` | the worst setup and hold path of each group of the design on the final layout, one session a corner, for the run records |
 | `make model` | the Murphi models (outside CI) |
 
@@ -133,26 +144,36 @@ changes. After a change to the layout, `make views` copies the new small views i
 The open items of sign-off stand in `tb/pending` (the one list, which the lock allows for the
 grade):
 
-- `tge_1g1:slack`: release 1.0's layout misses the grade by 74.5 ps; the current RTL has reached
-  global route only (+13.6 ps setup and -14.5 ps hold there), and the clock-gate enables of
-  staging and the banks are now its setup limit (runs/grade_rtl.rst).
-- `tge:rebuilt`, `tge_1g1:rebuilt`, `tge:record`, `tge_1g1:record`: `views/` and
-  `runs/signoff.csv` are release 1.0's until the whole run of the current RTL, after which
-  `make views` and `SIGNOFF_FLAGS=--record` renew them. Until then `make signoff` on this commit
-  can end in SIGNOFF OPEN for `tge` at best, and its layout has not been built.
-- `handoff_grade_views`: `make handoff` writes no Liberty or hand-off SDC of the grade's func mode.
+- `tge_1g1:clocks:port_skew/func/SS/core_clk`: one port register,
+  `u_gather/u_descriptor/g_sequencer[1].u_pixel_seq/remaining[15]`, is clocked 48.6 ps after the
+  mean register arrival at SS, over the grade's 45.45 ps; the ECO delays early port-register leaves
+  only and has no step for a late one (runs/grade_layout.rst). Next: such a step (move the register
+  to an earlier leaf, or delay the leaves of the others), then the whole run again.
 - `bench_core_reset_length`: the locked bench holds `core_rst_n` low for 40 cycles, which at 909 ps
   is 36.4 ns, under the 4 ring periods that the interface requires, so no bench run tests a core
   reset at its minimum length in the grade.
 
 Other open points:
 
-
-- The release run is one build from an empty build folder whose final stage (fill, final report,
+- The layout of the current RTL has been through the whole run once, from stages through global
+  route built earlier in the same folder; `views/` and `runs/signoff.csv` come from that run, and
+  no whole run has been made since they were committed, nor a release run from an empty build
+  folder. Of the project's own checks on this layout, scan shift, load-capture-unload and scan
+  coverage, clock gating, the four-state reset simulation, the SLVT share, the floorplan check and
+  the views' check were run and passed; the bad inputs of `check-handoff` and the clock-slew fault
+  were not run on it (runs/grade_layout.rst).
+- In the grade's signoff run one drawn mutant survived that `tge`'s run catches (29 of 30, the bar
+  is 26): the tracker's `ret_valid` stuck at 0 in the stale decision of tag 6
+  (rtl/tge_fabric_tracker.sv:143), and branch coverage is 98.80% there against 99.76%
+  (rtl/tge_agen.sv:128 to 131 not taken at 909 ps). No better test has been written for it yet.
+- Release 1.0's release run is one build from an empty build folder whose final stage (fill, final report,
+  GDS stream) was built again at 2d67a8c after the stream's fix; no uninterrupted run from an empty
+  build folder was made at 2d67a8c or later (runs/release_1_0.rst). is one build from an empty build folder whose final stage (fill, final report,
   GDS stream) was built again at 2d67a8c after the stream's fix; no uninterrupted run from an empty
   build folder was made at 2d67a8c or later (runs/release_1_0.rst).
 - The ECO routes again from their guides every signal net on a pin with an M2 shape (13,453 nets),
-  which takes about as long as the detailed route (85.9 minutes against 102.7 in the release run):
+  which takes about as long as the detailed route (85.9 minutes against 102.7 in the release run;
+  15,430 nets and 125 minutes against 124 for the grade's layout, runs/grade_layout.rst):
   with fewer nets the router stopped on pins without access point (DRT-1231) on registers it had
   not touched.
 - The layout repeats at 8 threads, the default (runs/repeatability.rst); no other thread count was
