@@ -174,5 +174,5 @@ The grade's mutants check caught 29 of 30 (``tge``'s, on the same draw, 30 of 30
 the tracker's ``ret_valid`` stuck at 0 in the stale decision of tag 6
 (rtl/tge_fabric_tracker.sv:143). Branch coverage is 98.80% there (99.76% for ``tge``), with the
 branches at rtl/tge_agen.sv:128 to 131 not taken at 909 ps. The bench's cycle timing at 909 ps
-differs from 1 ns, so these are reached at one period and not at the other. No better test has been
-written for the survivor yet; it stays listed.
+differs from that at 1 ns; why these are reached at one period and not at the other was not traced.
+No better test has been written for the survivor yet; it stays listed.
