@@ -27,8 +27,7 @@ at 909 ps, from -74.5 ps on release 1.0's layout) and hold, and misses one item,
 port register (48.6 ps against 45.45 ps). No whole run has been made since those files were
 renewed, and no release run from an empty build folder has been made of this layout, so until then
 release 1.0's layout stays the signed-off one. CI (`.ci/run` in a clean clone, empty HOME) passed at
-5182155 in 24 minutes; the commits after it change no file that CI reads but `tb/pending`, whose
-rows the lock check accepts.
+e79721d in 22 minutes; the commits after it change only the README.
 
 ## Targets and results
 
