@@ -183,12 +183,12 @@ pin order, scan description and the shift views serve both grades. A chip that r
 1.1 GHz reads the ``tge_1g1_func`` views in place of the ``tge_func`` ones and nothing else
 changes.
 
-On the current layout (runs/grade_eco.rst, estimates through the macros) the grade's signoff run
-gave +20.1 ps of setup at SS and +7.2 ps of hold at FF, 92.6 mW on the workload at TT (85.1 mW for
+On release 1.1's layout (runs/grade_eco.rst, measured again with the same values by the release
+run of runs/release_1_1.rst; estimates through the macros) the grade's signoff run gave +20.1 ps of setup at SS and +7.2 ps of hold at FF, 92.6 mW on the workload at TT (85.1 mW for
 ``tge``) and a static IR drop of 2.05% on VDD and 1.75% on VSS (1.88% and 1.61% for ``tge``), with
 the supplies fed at the 78 points of ``power.sources``. The port registers lie within 42.15 ps of
-the mean clock arrival at SS, under the grade's 45.45 ps. The grade is not released until a release
-run from an empty build folder has been made.
+the mean clock arrival at SS, under the grade's 45.45 ps. Release 1.1 signs off both grades on this
+layout.
 
 Hand-off views
 ==============
@@ -241,7 +241,7 @@ netlist, SPEF and GDS are handed over from the build and never committed.
 Committed views
 ---------------
 
-``views/`` holds the views of the grade's layout (runs/grade_eco.rst), copied from that run's
+``views/`` holds the views of release 1.1's layout (runs/grade_eco.rst), copied from that run's
 ``build/handoff/`` after the whole ``check-handoff`` passed on that build, its bad inputs
 included. Release 1.0's views are
 those of 3157fc9. The sign-off check ``rebuilt`` compares each of them with the view that the
@@ -250,7 +250,9 @@ for both configurations): text views must be equal, and
 Liberty figures may differ by 1%. After a change to the layout, run ``make views`` and commit the
 folder with the change. In the release run (runs/release_1_0.rst), a rebuild from an empty build
 folder in another checkout, ``rebuilt`` passed all 11 pairs against release 1.0's views; on the
-grade's layout it passed all 15 pairs (``signoff run signoff/tge.toml --only rebuilt``).
+grade's layout it passed all 15 pairs (``signoff run signoff/tge.toml --only rebuilt``), and in
+release 1.1's release run (runs/release_1_1.rst), again a rebuild from an empty build folder in
+another checkout, all 15 in both configurations.
 
 LEF abstract
 ------------
@@ -562,14 +564,17 @@ Each of these is known and left as it stands, with its reason:
 * The flow's ECO on the routed database routes about a quarter of the nets again from their guides
   (every net on a pin with an M2 shape, the scan registers' D, SI and SE among them), so its route
   takes about as long as the detailed route (114.3 minutes against 100.0 on the sixth run, 85.9
-  against 102.7 on the release run): routing fewer nets again stopped the router on pins without
-  access point. It changes no result but makes late fixes slow.
+  against 102.7 on release 1.0's release run; 103.9 at 11 threads against 142.6 at 8 on release
+  1.1's): routing fewer nets again stopped the router on pins without access point. It changes no
+  result but makes late fixes slow.
 * The committed views equal a rebuild's only if the rebuild repeats the layout, since the LEF keeps
   the real wires outside the core and the SDCs carry the routed clock latency. Two causes of runs
   that parted (the tree stage's order of the macros' clock gates, the placer's mirroring) are
-  fixed; the release run repeated every stage log of the sixth run, the ECO's included, from
-  another checkout folder, and its views equalled the committed ones (runs/repeatability.rst). No
-  other thread count was tried: rebuild with ``FLOW_THREADS=8``, the default.
+  fixed; release 1.0's release run repeated every stage log of the sixth run, the ECO's included,
+  from another checkout folder, and its views equalled the committed ones (runs/repeatability.rst);
+  release 1.1's repeated every stage log of runs/grade_eco.rst's build, the ECO at 11 threads
+  included (runs/release_1_1.rst). No other thread counts were tried: rebuild with
+  ``FLOW_THREADS=8`` and ``FLOW_ECO_THREADS=11``, the defaults.
 
 Figures
 =======

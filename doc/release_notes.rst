@@ -1,16 +1,20 @@
 Release notes
 =============
 
-Since release 1.0: the 1.1 GHz grade
-------------------------------------
+Release 1.1: the 1.1 GHz grade
+------------------------------
 
-Not released. The grade ``tge_1g1`` (signoff/tge_1g1.toml, its locked limits and
-``flow/constraints/tge_1g1_func.sdc``) is judged on the same layout as ``tge``. Release 1.0's
-layout misses it by 74.5 ps at SS (runs/grade_measure.rst), and the changes below answer the paths
-of that measurement. The layout of these changes has been through detailed route once, in a build
-folder that held its stages through global route (runs/grade_layout.rst), and through the ECO and
-everything after it twice (runs/grade_eco.rst); no release run from an empty build folder has been
-made of it.
+Release 1.1 is the commit that adds runs/release_1_1.rst, whose build inputs equal d63db08's. One
+layout signs off two grades: ``tge`` at 1.0 GHz and the speed grade ``tge_1g1`` (signoff/tge_1g1.toml,
+its locked limits and ``flow/constraints/tge_1g1_func.sdc``) at 909 ps. Its release run, from a
+clean clone with an empty build folder, uninterrupted, ended with ``--release``::
+
+    SIGNOFF PASS tge: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tge_1g1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.0's layout misses the grade by 74.5 ps at SS (runs/grade_measure.rst), and the changes
+below answer the paths of that measurement. The grade's setup slack at SS is +20.1 ps on this
+layout, and ``tge``'s +76.3 ps (+18.0 ps on release 1.0's).
 
 Layout (runs/grade_layout.rst, runs/grade_eco.rst)
   * The layout of this RTL, closed at 909 ps: +20.1 ps of setup at SS for the grade and +76.3 ps for

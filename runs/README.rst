@@ -176,6 +176,16 @@ route of the placed design, and DRC counts appear once the design is routed.
      - 0 (router and sign-off)
      - 7,262.8
      - 50.69%
+   * - `release_1_1 <release_1_1.rst>`_
+     - d63db08, from an empty build folder, uninterrupted
+     - routed, ECO, filled, GDS, whole sign-off of both grades with ``--release``: SIGNOFF PASS for both,
+       every stage log of grade_eco's build again
+     - +20.1 / 0 (sign-off, SS, 909 ps); +76.3 at 1,000 ps
+     - +7.2 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,262.8
+     - 50.69%
 
 Other records: `repeatability <repeatability.rst>`_ (why two runs gave different layouts, and the
 fixes), `rtl_freeze <rtl_freeze.rst>`_ (the RTL freeze and its outline), `pdn_stacks

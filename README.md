@@ -10,27 +10,72 @@ build fails on any instance of it).
 
 ![routed tge](runs/tge_route.png)
 
-The routed layout of the grade's RTL (runs/grade_eco.rst), from its GDS: the 22 macros are the
-dark blocks, with the sixteen banks in two rows across the middle, the read path's north band above
-them, and the write path, its six register files and the generators in the south band.
-`runs/tge_place.png` shows release 1.0's placement by unit.
+The routed layout of release 1.1, from the GDS of runs/grade_eco.rst's build, which the release
+run repeated (runs/release_1_1.rst): the 22 macros are the dark blocks, with the sixteen banks in
+two rows across the middle, the read path's north band above them, and the write path, its six
+register files and the generators in the south band. `runs/tge_place.png` shows release 1.0's
+placement by unit.
 
-**Status: release 1.0 (3157fc9) is the released, signed-off layout. The layout of the current RTL
-passes the whole signoff run of both `tge` and the 1.1 GHz grade `tge_1g1`, but no release run from
-an empty build folder has been made of it yet.** Release 1.0 (runs/release_1_0.rst) ended `SIGNOFF
-PASS tge: 30 passed` with the release bars. The RTL has since been changed for the grade
-(runs/grade_rtl.rst), and its layout, closed against the grade's constraints, went through
-detailed route (runs/grade_layout.rst) and then an ECO with a step for late port registers, the
-GDS, the project's checks and the signoff runs (runs/grade_eco.rst). On that build, with the views
-and `runs/signoff.csv` of that run committed (3ff6903), both whole signoff runs, without
-`--release`, ended `SIGNOFF PASS tge: 30 passed` and `SIGNOFF PASS tge_1g1: 30 passed`. Until a
-release run from an empty build folder repeats this, release 1.0's layout stays the signed-off one.
-CI (`.ci/run` in a clean clone, empty HOME) passed at 3ff6903 in 27 minutes; the commits after it
-change only records and documents.
+**Status: release 1.1 is the released, signed-off layout, for both grades: `tge` at 1.0 GHz and
+its speed grade `tge_1g1` at 1.1 GHz (909 ps), on one layout.** Its release run
+(runs/release_1_1.rst), `make -j2 signoff SIGNOFF_FLAGS=--release` once, uninterrupted, in a clean
+clone of d63db08 with an empty build folder, ended:
+
+    SIGNOFF PASS tge: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tge_1g1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 is the commit that adds that record; it changes no file that a build step reads, so
+its build equals the release run's. CI (`.ci/run` in a clean clone, empty HOME) passed on d63db08
+in 1,417 s. Release 1.0 (3157fc9, runs/release_1_0.rst, `SIGNOFF PASS tge: 30 passed` with the
+release bars) stays named: a checkout of 3157fc9 builds its layout with the same command. Its RTL
+misses the grade by 74.5 ps at SS (runs/grade_measure.rst); release 1.1's RTL was changed for the
+grade (runs/grade_rtl.rst), and its layout closed against the grade's constraints
+(runs/grade_layout.rst, runs/grade_eco.rst).
 
 ## Targets and results
 
-The table below is release 1.0's, at 1.0 GHz. Its figures come from the sixth run to GDS
+### Release 1.1
+
+Every figure below comes from the release run of release 1.1 (runs/release_1_1.rst: the build of
+d63db08's files, its two signoff runs with `--release`, report.json of each, the flow's reports
+and the project's checks in its `make signoff`), unless the row names another run. The run
+measured the same figures as runs/grade_eco.rst's build, whose stages it repeated. Figures through
+the macros rest on typical-only SRAM views and are estimates.
+
+| target | limit (tge / tge_1g1) | tge, 1.0 GHz | tge_1g1, 909 ps | run |
+|---|---|---|---|---|
+| core_clk setup in func, SS / TT / FF | slack >= 0 | +76.3 / +169.9 / +219.8 ps | +20.1 / +128.9 / +178.8 ps | signoff slack, release_1_1 |
+| worst setup path at SS | | `fab_req_ready` into the request skid | descriptor size into a sequencer column limit | runs/grade_eco.rst |
+| core_clk setup in shift, SS | slack >= 0 | +457.0 ps | the same | signoff slack, release_1_1 |
+| hold, every mode and corner | slack >= 0 | +7.2 ps at FF (func), +7.7 ps (shift), +11.2 at TT, +12.9 at SS | the same | signoff slack, release_1_1 |
+| grade setup at SS on release 1.0's layout | slack >= 0 | +16.5 ps (same database) | -74.5 ps, 52 endpoints | sign-off timing, grade_measure |
+| sustained gather | >= 32 B/cycle | 32.00 | 32.00 | signoff bench, test=workload |
+| conflict-free reads | >= 128 B/cycle | 128.00 | 128.00 | signoff bench, test=workload |
+| read latency without conflicts | <= 4 cycles | 4 | 4 | signoff bench, test=workload |
+| gather at a fabric latency of 100 cycles | 64/(L+9) sectors a cycle, no hang | 18.62 B/cycle (18.79 expected) | 18.62 B/cycle | signoff bench, test=fabric_stress |
+| instances | about 48,000 (ceiling 96,000) | 50,171 in the final report; 38,821 logic cells, buffers and ties aside | the same | flow report, signoff size |
+| outline | 48% at 1.4:1, frozen at RTL freeze | 235.494 x 168.210 um, 39,612.4 um² | the same | runs/rtl_freeze.rst, signoff placement |
+| utilization | 48% at the floorplan | 50.69% final (flow report; signoff's placement check reads 51.25% of the core) | the same | flow report, release_1_1 |
+| cell area | | 7,262.8 um² | the same | signoff placement |
+| SLVT share | <= 25% of instances | 18.5% (9,290 of 50,171) | the same | flow/check_vt.py, release_1_1 |
+| port registers at SS | within 5% of the period of the mean clock arrival | 42.15 ps against 50, 0 of 1,426 over | 42.15 ps against 45.45, 0 of 1,426 over | signoff clocks, release_1_1 |
+| clock-pin slew at TT | <= 60 ps | 38.4 ps, 0 of 7,724 pins over | the same | signoff clocks, release_1_1 |
+| power on the workload at TT | recorded | 85.1 mW | 92.6 mW | signoff power, release_1_1 |
+| static IR drop | <= 3% per rail | 1.88% VDD, 1.61% VSS | 2.05% VDD, 1.75% VSS | signoff ir, release_1_1 |
+| taps | every cell within 30 um of a tap | worst 12.42 um | the same | signoff placement, release_1_1 |
+| DRC | no rule beyond a stock block's | 0 (258 rules of the deck) | the same | signoff drc, release_1_1 |
+| LVS | clean | clean (0 shorts, 0 of 51,553 nets open, 1,461 ports on their pins) | the same | signoff lvs, release_1_1 |
+| router violations | 0 | 0 (detailed route and ECO route) | the same | flow logs and signoff routing, release_1_1 |
+| equivalence, gate-level simulation, crossings | clean | pass (7,752 register next states, 1,094 outputs) | pass | signoff, release_1_1 |
+| clock gating | throughout | 6,598 of 7,724 flops (85.4%), 28 of 28 macro clock pins; every ungated group has its reason | the same | make check-clock-gating, release_1_1 |
+| scan chains | 8, every chain shifts | 7 x 1,077-1,078 + 184 flops; shift, and load-capture-unload (64 patterns, 0 mismatches) | the same | tests/scan, release_1_1 |
+| mutants caught, locked bench alone (binds at a release) | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | 29 of 30 (96.7%), 20 of 20 | signoff mutants, release_1_1 |
+| coverage, locked bench alone | 90% of lines and branches | 99.80% lines, 99.76% branches | 99.80% lines, 98.80% branches | signoff coverage, release_1_1 |
+| mutants and coverage with the extra bench (`tests/bench`, outside a release) | | 30 of 30, 20 of 20; 100% and 100% | the same | signoff, grade_eco |
+
+### Release 1.0
+
+Release 1.0's figures, at 1.0 GHz, on its own layout. They come from the sixth run to GDS
 (runs/closure_fifth.rst, 520ea0c, build/flow/6_final.*): its whole signoff run (report.json,
 runs/signoff.csv), the flow's reports, and the project's checks in its `make signoff`, unless the
 row names another run. The release run (runs/release_1_0.rst, 7222900 and 2d67a8c) measured every
@@ -62,29 +107,6 @@ SRAM views and are estimates.
 | scan chains | 8, every chain shifts | 7 x 1,019-1,020 + 184 flops; shift, and load-capture-unload (64 patterns, 0 mismatches) | tests/scan, closure_fifth |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at route_second; 30 of 30 on release 1.0's RTL once test=core_reset checks that all 64 tags return after the resets (29 of 30 before) | signoff mutants |
 | coverage | 90% of lines and branches | 99.80% lines, 99.76% branches (also at 2eef486) | signoff coverage |
-
-### The 1.1 GHz grade
-
-`tge_1g1` has the limits of `tge` with core_clk at 909 ps, port budgets of 40% (`sh_`) and 55%
-(`fab_`) of the cycle outside, and the macro power scaled to 3.3, 1.1 and 0.55 mW. The figures of
-the current layout come from its whole signoff runs (runs/grade_eco.rst, stage inputs of 2ffb710,
-RTL of 337b61f, build of that record), with `tge`'s beside them; figures through the macros are
-estimates. Not yet released.
-
-| target | limit | tge_1g1 (909 ps) | tge (1.0 GHz), same layout | run |
-|---|---|---|---|---|
-| core_clk setup at SS, release 1.0's layout | slack >= 0 | -74.5 ps, 52 endpoints (routed, before its ECO) | +16.5 ps on the same database | sign-off timing, grade_measure |
-| core_clk setup at SS, current layout | slack >= 0 | +20.1 ps (descriptor size into a sequencer column limit) | +76.3 ps (`fab_req_ready` into the skid) | signoff slack, grade_eco |
-| hold at FF | slack >= 0 | +7.2 ps (func), +7.7 ps (shift) | the same | signoff slack, grade_eco |
-| port registers at SS | within 5% of the period of the mean clock arrival | 42.15 ps against 45.45, 0 of 1,426 over (48.6 ps before the ECO's late-register step, grade_layout) | 42.15 ps against 50 | signoff clocks, grade_eco |
-| clock-pin slew at TT | <= 60 ps | 38.4 ps, 0 of 7,724 pins over | the same | signoff clocks, grade_eco |
-| power on the workload at TT | recorded | 92.6 mW | 85.1 mW | signoff power, grade_eco |
-| static IR drop | <= 3% per rail | 2.05% VDD, 1.75% VSS | 1.88% VDD, 1.61% VSS | signoff ir, grade_eco |
-| sustained gather, reads, read latency | 32 B/cycle, 128 B/cycle, 4 cycles | 32.00, 128.00, 4 | 32.00, 128.00, 4 | signoff bench, grade_eco |
-| SLVT share | <= 25% of instances | 18.5% (9,290 of 50,171) | the same | flow/check_vt.py, grade_eco |
-| cells, area, utilization | about 48,000 | 50,171 in the final report, 7,262.8 um² of cells, 50.69% | the same | flow reports, grade_eco |
-| DRC, LVS, equivalence, gate-level simulation, crossings | clean | pass | pass | signoff, grade_eco |
-| mutants caught, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20, 100% lines and branches with the extra bench; the locked bench alone 29 of 30 and 98.8% of branches | 30 of 30 and 20 of 20, 100% and 100% | signoff, grade_eco |
 
 ## Layout of the repository
 
@@ -125,7 +147,7 @@ CI runs `.ci/run`, which installs its Debian packages and calls `make ci`.
 Every result is rebuilt from committed files; nothing in `build/` is needed beforehand. From a
 clean checkout, with `build/` empty (or a link to an empty folder):
 
-    make -j2 signoff                            # about 5.5 to 6 hours, 30 GB of memory at its peak
+    make -j2 signoff                            # about 6 hours (6 h 6 min in runs/release_1_1.rst), 30 GB at its peak
     make -j2 signoff SIGNOFF_FLAGS=--release    # the same, with the release bars
 
 This builds the layout (`build/flow/6_final.*`), runs the project's checks and the hand-off views
@@ -139,8 +161,9 @@ changes. After a change to the layout, `make views` copies the new small views i
 
 ## Open items
 
-No sign-off item of either grade is open on the current layout. `tb/pending` holds one row of the
-project's own:
+No sign-off item of either grade is open: `signoff/pending` does not exist, and both release runs
+passed with the release bars. `tb/pending` holds one row of the project's own, which the verdict
+does not read:
 
 - `bench_core_reset_length`: the locked bench holds `core_rst_n` low for 40 cycles, which at 909 ps
   is 36.4 ns, under the 4 ring periods that the interface requires, so no run of the locked bench
@@ -149,24 +172,18 @@ project's own:
 
 Other open points:
 
-- Release 1.1: the layout of the current RTL has passed the whole signoff run of both grades only
-  on a build whose stages through detailed route were made earlier in the same folder
-  (runs/grade_eco.rst); the release run, `make -j2 signoff SIGNOFF_FLAGS=--release` in a clean
-  clone with an empty build folder, has not been made.
 - The extra bench (`tests/bench/`) does not count at a release, where the locked bench alone
   catches 29 of 30 mutants at 909 ps (the tracker's `ret_valid` stuck at 0 in the stale decision of
   tag 6 survives) and covers 98.8% of branches (rtl/tge_agen.sv:128 to 131 and the refused CTRL
   commands not reached); both are above the bars.
+- The ECO routes again from their guides every signal net on a pin with an M2 shape (15,439 nets
+  on release 1.1's layout), which takes about as long as the detailed route (103.9 minutes at 11 threads against 142.6 for the detailed route at 8 in release 1.1's release run, runs/release_1_1.rst). With
+  fewer nets the router once stopped on pins without access point (DRT-1231) on registers it had
+  not touched, and a trial with 2,132 nets was no faster in its first two iterations
+  (runs/grade_eco.rst).
+- The layout repeats at 8 threads in every stage and at 11 in the ECO: release 1.1's release run repeated every stage log of runs/grade_eco.rst's build (runs/release_1_1.rst). No other thread counts were tried, and the committed views hold only where the layout repeats.
 - Release 1.0's release run is one build from an empty build folder whose final stage (fill, final
-  report, GDS stream) was built again at 2d67a8c after the stream's fix; no uninterrupted run from
-  an empty build folder was made at 2d67a8c or later (runs/release_1_0.rst).
-- The ECO routes again from their guides every signal net on a pin with an M2 shape (13,453 nets),
-  which takes about as long as the detailed route (85.9 minutes against 102.7 in the release run;
-  15,439 nets and 106 minutes at 11 threads for the grade's layout, runs/grade_eco.rst). With fewer
-  nets the router once stopped on pins without access point (DRT-1231) on registers it had not
-  touched, and a trial with 2,132 nets was no faster in its first two iterations.
-- The layout repeated at 8 threads in every stage (runs/repeatability.rst); the ECO at 11 threads
-  has run once, and its repeat is not yet shown.
+  report, GDS stream) was built again at 2d67a8c after the stream's fix (runs/release_1_0.rst).
 - Figures through the macros rest on typical-only views and are estimates, and LVS is by
   connectivity only (the kit has no LVS deck). These and the other known weaknesses for the chip
   team are listed in doc/integration.rst (Known weaknesses).
