@@ -12,6 +12,10 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # the stage scripts and helpers read both from the environment
 export FLOW_HOME PYTHON_EXE
 
+# Spare-cell groups after global placement (flow/scripts/3_1_spares.tcl). Release 1.1's layout has
+# none; release 1.2's layout is built with FLOW_SPARES=1.
+FLOW_SPARES ?= 0
+
 # The platform's list, with DFFHQx4 added: it has no scan twin, so flops map to DFFHQN and the
 # scan stage swaps them for SDFH.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -25,6 +29,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/scripts/synth.tcl flow/scrip
 FLOW_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/scripts/2_1_scan.tcl flow/scripts/2_2_floorplan.tcl \
   flow/scripts/2_3_pdn.tcl flow/pins/tge.pins flow/constraints/tge_1g1_func.sdc
 FLOW_PLACE_INPUTS = $(FLOW_COMMON) flow/scripts/3_1_global_place.tcl flow/scripts/3_2_scan_chains.tcl \
+  $(if $(filter 1,$(FLOW_SPARES)),flow/scripts/3_1_spares.tcl flow/scripts/spare_plan.py) \
   flow/scripts/3_3_repair_design.tcl flow/scripts/3_4_repair_timing.tcl flow/scripts/mirror.tcl flow/scripts/report.tcl \
   flow/constraints/tge_1g1_func.sdc
 FLOW_ROUTE_COMMON = $(FLOW_COMMON) flow/settings_route.tcl flow/constraints/tge_1g1_func.sdc
@@ -40,7 +45,7 @@ FLOW_FINAL_INPUTS = $(FLOW_ROUTE_COMMON) flow/scripts/6_1_fill.tcl flow/scripts/
 
 FLOW_SYNTH_KEY := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))
 FLOW_FLOORPLAN_KEY := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_KEY))
-FLOW_PLACE_KEY := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_KEY))
+FLOW_PLACE_KEY := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_KEY) spares=$(FLOW_SPARES))
 FLOW_CTS_KEY := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_KEY))
 FLOW_GRT_KEY := $(call flow_hash,$(FLOW_GRT_INPUTS),$(FLOW_CTS_KEY))
 FLOW_ROUTE_KEY := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_GRT_KEY))
@@ -87,7 +92,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   TGE_MACRO_DIR=$(abspath $(FLOW_BUILD))/macros NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/tge/base
 
-FLOW_STAGE_ENV = TGE_ROOT=$(CURDIR) TGE_FLOW_DIR=$(abspath $(FLOW_BUILD)) TGE_THREADS=$(FLOW_THREADS) \
+FLOW_STAGE_ENV = TGE_ROOT=$(CURDIR) TGE_FLOW_DIR=$(abspath $(FLOW_BUILD)) TGE_THREADS=$(FLOW_THREADS) TGE_SPARES=$(FLOW_SPARES) \
   TGE_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME)
 # A third argument names the log, for a script that runs more than once; a fourth sets the thread count.
 flow_stage = mkdir -p $(FLOW_BUILD)/logs && start=$$(date +%s) && $(FLOW_STAGE_ENV) $(2) \
@@ -135,6 +140,7 @@ $(FLOW_PLACE_STAMP): SHELL := /bin/bash
 $(FLOW_PLACE_STAMP): | $(FLOW_FLOORPLAN_STAMP)
 	rm -f $(FLOW_BUILD)/stamps/place.* $(FLOW_BUILD)/3_place.odb
 	$(call flow_stage,3_1_global_place)
+	$(if $(filter 1,$(FLOW_SPARES)),$(call flow_stage,3_1_spares))
 	$(call flow_stage,3_2_scan_chains)
 	$(call flow_stage,3_3_repair_design)
 	$(call flow_stage,3_4_repair_timing)
@@ -195,7 +201,8 @@ early: place
 check-floorplan: place
 	$(FLOW_STAGE_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/check_floorplan.tcl
 
-# The project's own flow checks, each seen to fail on its planted bad input
+# The project's own flow checks, each seen to fail on its planted bad input; with spares, also a
+# layout with one group removed, one spare resized and one spare flop clocked
 .PHONY: check-faults
 check-faults: SHELL := /bin/bash
 check-faults: place
@@ -217,6 +224,15 @@ check-faults: place
 	  flow/check_floorplan.tcl > $(FLOW_BUILD)/faults/check_chains.log
 	grep -q "^FAIL scan/chains: .*chain 2 forks.*chain 5: synchronizer stage" $(FLOW_BUILD)/faults/check_chains.log
 	grep -q "^FAIL scan/coverage" $(FLOW_BUILD)/faults/check_chains.log
+ifeq ($(FLOW_SPARES),1)
+	$(FLOW_STAGE_ENV) openroad -no_init -no_splash -exit tests/cases/flow/spare_faults.tcl
+	! $(FLOW_STAGE_ENV) TGE_CHECK_DB=faults/spare_faults.odb openroad -no_init -no_splash -exit \
+	  flow/check_floorplan.tcl > $(FLOW_BUILD)/faults/check_spares.log
+	grep -q "^FAIL spares/groups: .*spare_01: none of its" $(FLOW_BUILD)/faults/check_spares.log
+	grep -q "^FAIL spares/placed: .*spare_02_inv0 is INVx3" $(FLOW_BUILD)/faults/check_spares.log
+	grep -q "^FAIL scan/coverage: 1 of " $(FLOW_BUILD)/faults/check_spares.log
+	grep -q "^FAIL spares/isolated: .*spare_03_flop0/CLK on the clock net" $(FLOW_BUILD)/faults/check_spares.log
+endif
 	@echo "check-faults: every check failed on its bad input"
 
 # Scan shift through every chain of the final netlist, then the same on a copy with chain 3 cut,
@@ -283,13 +299,23 @@ report-groups: final
 	    > $(FLOW_BUILD)/logs/groups_$$corner.log 2>&1 || exit 1; \
 	done
 
+# the spare-cell groups and the groups within reach of each cell (reports/spares.rpt), on the final
+# database or, with FLOW_SPARES_DB=3_place.odb, the placed one
+FLOW_SPARES_DB ?= 6_final.odb
+.PHONY: report-spares
+report-spares: $(if $(filter 3_place.odb,$(FLOW_SPARES_DB)),place,final)
+	$(FLOW_STAGE_ENV) TGE_SPARES_DB=$(FLOW_SPARES_DB) openroad -no_init -no_splash -exit flow/scripts/report_spares.tcl \
+	  > $(FLOW_BUILD)/logs/report_spares.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/report_spares.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/spares.rpt
+
 # layout picture of the routed design
 .PHONY: route-image
 route-image: final
 	$(PYTHON_EXE) flow/scripts/route_image.py $(FLOW_BUILD)/6_final.gds runs/tge_route.png $(FLOW_BUILD)/macros
 
 # layout picture of the placed design
+FLOW_IMAGE ?= runs/tge_place.png
 .PHONY: flow-image
 flow-image: place
 	$(FLOW_STAGE_ENV) openroad -no_init -no_splash -exit flow/scripts/image.tcl
-	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_BUILD)/3_place_shapes.txt runs/tge_place.png
+	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_BUILD)/3_place_shapes.txt $(FLOW_IMAGE)

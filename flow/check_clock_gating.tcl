@@ -178,6 +178,7 @@ set gated_macro_pins 0
 set untraced {}
 set ungated {}
 set by_clock {}
+set tied {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $sink_masters $master]} {
@@ -185,7 +186,15 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $sink_masters $master] memory pin_names
   foreach pin_name $pin_names {
-    lassign [trace_clock [[$inst findITerm $pin_name] getNet]] port gates
+    # A flop whose clock pin a TIELO holds low (an unused spare flop) has no clock to gate.
+    set net [[$inst findITerm $pin_name] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {!$memory && $driver ne "NULL" && ![llength [$net getBTerms]] \
+        && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      lappend tied "[string map {\\ {}} [$inst getName]]/$pin_name"
+      continue
+    }
+    lassign [trace_clock $net] port gates
     if {$port eq ""} {
       lappend untraced "[$inst getName]/$pin_name"
       continue
@@ -253,6 +262,7 @@ proc share {part whole} {
 say "clock gating of $database"
 say "flops behind a clock gate: $gated_flops of $flops ([share $gated_flops $flops])"
 say "macro clock pins behind a clock gate: $gated_macro_pins of $macro_pins ([share $gated_macro_pins $macro_pins])"
+say "flops left out with their clock tied low by a TIELO (clock tied low, unused spare): [llength $tied]"
 say "clock gates: [llength [lsearch -all -inline [lmap inst [$block getInsts] {dict exists $gate_masters [[$inst getMaster] getName]}] 1]]"
 say "by clock:"
 foreach key [lsort [dict keys $by_clock]] {
@@ -274,10 +284,16 @@ foreach {kind text patterns} $reasons {
 foreach pin $untraced {
   say "untraced clock pin: $pin"
 }
+if {[llength $tied]} {
+  puts $report "clock pins tied low (clock tied low, unused spare):"
+  foreach pin $tied {
+    puts $report "  $pin"
+  }
+}
 close $report
 
 if {$flops == 0 || [llength $untraced] || $open_groups || $unexplained} {
   puts "FAIL clock gating: $flops flops, [llength $untraced] clock pins not traced to a port, $open_groups open ungated groups, $unexplained ungated groups without a reason"
   exit 1
 }
-puts "PASS clock gating: every ungated group has an accepted reason"
+puts "PASS clock gating: every ungated group has an accepted reason, [llength $tied] flops with their clock tied low left out"

@@ -574,9 +574,26 @@ for {set chain 0} {$chain < $scan_core_chains + 1} {incr chain} {
   }
   lappend lengths [llength $flops]
 }
+
+# A flop whose clock pin a TIELO holds low (an unused spare flop) holds nothing and joins no chain.
+# Once a fix clocks it, it must be on a chain like any other.
+proc clock_tied_low {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
 set unstitched 0
+set tied_flops 0
 dict for {flop seen} $all_flops {
-  if {!$seen} {
+  if {$seen} {
+    continue
+  }
+  if {[clock_tied_low $flop]} {
+    incr tied_flops
+  } else {
     incr unstitched
   }
 }
@@ -584,8 +601,292 @@ set core_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 result scan/chains [expr {[llength $chain_problems] == 0}] \
   "[expr {$scan_core_chains + 1}] chains of $lengths flops[expr {[llength $chain_problems] ? "; [join [lrange $chain_problems 0 4] {; }]" : ""}]"
-result scan/coverage [expr {$unstitched == 0}] "$unstitched of [dict size $all_flops] scan flops in no chain"
+result scan/coverage [expr {$unstitched == 0}] \
+  "$unstitched of [dict size $all_flops] scan flops in no chain; $tied_flops passed by with their clock tied low by a TIELO"
 result scan/balance [expr {$spread <= 2}] "core_clk chains differ by $spread flops"
+
+# spare cells
+# One group's mix (kind, master, count) and the reach of a group, from the centre of its cells
+set spare_mix {
+  inv INVx2 4 nand NAND2xp5 4 nor NOR2xp33 4 ao AO22x1 4 aoi AOI22xp5 2
+  oai OAI22xp5 2 xor XOR2xp5 2 buf BUFx4 2 flop SDFHx1 4 tie TIELOx1 1
+}
+set spare_vt L
+set spare_reach 25.0
+set clock_ports {core_clk ring_clk}
+
+set spare_property [odb::dbStringProperty_find $block tge_spare_cells]
+set spare_insts {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_insts [$inst getName] $inst
+  }
+}
+set spares_built [expr {![info exists ::env(TGE_SPARES)] || $::env(TGE_SPARES) ne "0"}]
+if {$spare_property eq "NULL" && [dict size $spare_insts] == 0 && !$spares_built} {
+  puts "SKIP spares: the layout is built without spare cells (FLOW_SPARES=0)"
+} else {
+  # the record: name, master, location and orientation of every spare at its creation
+  set recorded {}
+  set placed_problems {}
+  if {$spare_property eq "NULL"} {
+    lappend placed_problems "no tge_spare_cells property"
+  } else {
+    set fields [$spare_property getValue]
+    if {[llength $fields] % 5} {
+      lappend placed_problems "the record holds [llength $fields] fields, not five a cell"
+    }
+    foreach {name master x y orient} $fields {
+      dict set recorded $name [list $master $x $y $orient]
+    }
+  }
+
+  # groups, from the cells present and from the record
+  set groups {}
+  set group_problems {}
+  dict for {name inst} $spare_insts {
+    if {[regexp {^(spare_\d\d)_[a-z]+\d+$} $name -> group]} {
+      dict lappend groups $group $inst
+    } else {
+      lappend group_problems "$name is no member of a group"
+    }
+  }
+  foreach name [dict keys $recorded] {
+    if {[regexp {^(spare_\d\d)_} $name -> group] && ![dict exists $groups $group]} {
+      dict set groups $group {}
+    }
+  }
+  set group_size 0
+  foreach {kind master count} $spare_mix {
+    incr group_size $count
+  }
+
+  set complete 0
+  set centres {}
+  set tie_nets {}
+  foreach group [lsort [dict keys $groups]] {
+    set members [dict get $groups $group]
+    if {![llength $members]} {
+      lappend group_problems "$group: none of its $group_size cells"
+      continue
+    }
+    set problems {}
+
+    # mix
+    set expected {}
+    foreach {kind master count} $spare_mix {
+      for {set index 0} {$index < $count} {incr index} {
+        dict set expected ${group}_$kind$index ${master}_ASAP7_75t_$spare_vt
+      }
+    }
+    set missing {}
+    foreach name [dict keys $expected] {
+      if {![dict exists $spare_insts $name]} {
+        lappend missing [string range $name 9 end]
+      }
+    }
+    if {[llength $missing]} {
+      lappend problems "no [join $missing {, }]"
+    }
+    foreach inst $members {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $expected $name]} {
+        lappend problems "an extra $name ($master)"
+      } elseif {$master ne [dict get $expected $name]} {
+        lappend problems "$name is $master, not [dict get $expected $name]"
+      }
+    }
+
+    # tie: the group's own TIELO drives its tie net and nothing else does
+    set tie_net "NULL"
+    set tie [$block findInst ${group}_tie0]
+    if {$tie ne "NULL"} {
+      set tie_output [$tie findITerm L]
+      if {$tie_output ne "NULL"} {
+        set tie_net [$tie_output getNet]
+      }
+    }
+    if {$tie_net eq "NULL"} {
+      lappend problems "no tie net"
+    } else {
+      set drivers 0
+      foreach iterm [$tie_net getITerms] {
+        incr drivers [$iterm isOutputSignal]
+        if {[lsearch -exact $members [$iterm getInst]] < 0} {
+          lappend problems "the tie net [$tie_net getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {[$tie_net getName] ne "${group}_tielo" || $drivers != 1 || [llength [$tie_net getBTerms]]} {
+        lappend problems "the tie net is [$tie_net getName] with $drivers drivers and [llength [$tie_net getBTerms]] ports"
+      }
+      dict set tie_nets $group $tie_net
+    }
+
+    # every input on the tie net but a flop's SE, which comes from scan_en; every output open
+    foreach inst $members {
+      if {$inst eq $tie} {
+        continue
+      }
+      set flop [string match SDFH* [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+          if {$flop && [[$iterm getMTerm] getName] eq "SE"} {
+            if {![from_scan_enable $iterm]} {
+              lappend problems "$pin is not on scan_en"
+            }
+          } elseif {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+            lappend problems "$pin is not on the group's tie net"
+          }
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend problems "$pin drives [[$iterm getNet] getName]"
+        }
+      }
+    }
+
+    if {[llength $problems]} {
+      lappend group_problems "$group: [join $problems {; }]"
+    } else {
+      incr complete
+    }
+
+    # centre of the group's cells
+    set boxes [lmap inst $members {$inst getBBox}]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    lappend centres [list $group [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  set instances [llength [$block getInsts]]
+  if {![dict size $groups]} {
+    lappend group_problems "no spare group in the layout"
+  }
+  result spares/groups [expr {$complete == [dict size $groups] && ![llength $group_problems]}] \
+    [format "%d of %d groups complete, %d spare cells (%.2f%% of %d instances)%s" $complete [dict size $groups] \
+      [dict size $spare_insts] [expr {100.0 * [dict size $spare_insts] / $instances}] $instances \
+      [expr {[llength $group_problems] ? "; [join [lrange $group_problems 0 4] {; }]" : ""}]]
+
+  # reach: every cell of the design with a signal pin, from its centre to the nearest group centre
+  set signal_masters {}
+  set reach [expr {$spare_reach * $dbu}]
+  set worst 0.0
+  set worst_cell ""
+  set worst_group ""
+  set beyond 0
+  set judged 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $spare_insts [$inst getName]]} {
+      continue
+    }
+    if {![dict exists $signal_masters $master]} {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          set signal 1
+          break
+        }
+      }
+      dict set signal_masters $master $signal
+    }
+    if {![dict get $signal_masters $master]} {
+      continue
+    }
+    incr judged
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e18
+    set nearest_group ""
+    foreach centre $centres {
+      lassign $centre group gx gy
+      set distance [expr {hypot($gx - $x, $gy - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_group $group
+      }
+    }
+    if {$nearest > $reach} {
+      incr beyond
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell [$inst getName]
+      set worst_group $nearest_group
+    }
+  }
+  if {![llength $centres]} {
+    result spares/reach 0 "no spare group to reach $judged cells with a signal pin from"
+  } else {
+    result spares/reach [expr {$judged > 0 && $beyond == 0}] \
+      [format "%d of %d cells with a signal pin beyond %.1f um of the %d groups' centres; farthest %s, %.2f um from %s" \
+        $beyond $judged $spare_reach [llength $centres] [string map {\\ {}} $worst_cell] [um $worst] $worst_group]
+  }
+
+  # placed: each spare where, as what and how it was created, and no other
+  set changed {}
+  set missing {}
+  set unfixed {}
+  set unrecorded {}
+  dict for {name fields} $recorded {
+    if {![dict exists $spare_insts $name]} {
+      lappend missing $name
+      continue
+    }
+    set inst [dict get $spare_insts $name]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne $fields} {
+      lappend changed "$name is [join $now { }], recorded [join $fields { }]"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend unfixed "$name is [$inst getPlacementStatus]"
+    }
+  }
+  dict for {name inst} $spare_insts {
+    if {![dict exists $recorded $name]} {
+      lappend unrecorded $name
+    }
+  }
+  foreach {kind items} [list "moved or resized" $changed missing $missing "not FIRM" $unfixed "not recorded" $unrecorded] {
+    if {[llength $items]} {
+      lappend placed_problems "[llength $items] $kind: [join [lrange $items 0 2] {, }][expr {[llength $items] > 3 ? ", ..." : ""}]"
+    }
+  }
+  result spares/placed [expr {[dict size $recorded] > 0 && ![llength $placed_problems]}] \
+    "[dict size $recorded] spares recorded, [dict size $spare_insts] present; [expr {[llength $placed_problems] ? [join $placed_problems {; }] : "none moved, resized, missing, unfixed or unrecorded"}]"
+
+  # isolated: off the clock nets and the chains
+  set isolation_problems {}
+  set spare_flops 0
+  dict for {name inst} $spare_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [clock_source $net] in $clock_ports} {
+        lappend isolation_problems "$name/[[$iterm getMTerm] getName] on the clock net [$net getName] of [clock_source $net]"
+      }
+    }
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr spare_flops
+    set group ""
+    regexp {^(spare_\d\d)_} $name -> group
+    set scan_input [[$inst findITerm SI] getNet]
+    if {$scan_input eq "NULL" || ![dict exists $tie_nets $group] || $scan_input ne [dict get $tie_nets $group]} {
+      lappend isolation_problems "$name/SI is not on its group's tie net"
+    }
+    if {[[$inst findITerm QN] getNet] ne "NULL"} {
+      lappend isolation_problems "$name/QN drives [[[$inst findITerm QN] getNet] getName]"
+    }
+    if {[dict exists $all_flops $inst] && [dict get $all_flops $inst]} {
+      lappend isolation_problems "$name is on a scan chain"
+    }
+  }
+  result spares/isolated [expr {[dict size $spare_insts] > 0 && ![llength $isolation_problems]}] \
+    "[llength $isolation_problems] spare pins on a clock net or a scan chain, of [dict size $spare_insts] spares with $spare_flops flops[expr {[llength $isolation_problems] ? ": [join [lrange $isolation_problems 0 4] {; }]" : ""}]"
+}
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -59,6 +59,16 @@ proc clock_port {net} {
   return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
 }
 
+# A flop whose clock pin a TIELO holds low (an unused spare flop) holds nothing and is left off.
+proc clock_tied_low {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [llength [[$clock getNet] getBTerms]]} {
+    return 0
+  }
+  set driver [[$clock getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc register_name {name} {
   set name [string map {\\ {}} $name]
   regsub {\$_[A-Z0-9_]+_$} $name {} name
@@ -145,6 +155,7 @@ foreach port $scan_inputs {
 # flops left off, with their reasons
 set scan_flops 0
 set unexplained 0
+set tied_flops 0
 set left_off {}
 foreach inst $registers {
   set scan [scan_flop $inst]
@@ -155,6 +166,11 @@ foreach inst $registers {
   set group [register_name [$inst getName]]
   set reason [expr {$scan ? "" : "no scan flop; "}]
   set found 0
+  if {[clock_tied_low $inst]} {
+    append reason "clock tied low, unused spare"
+    incr tied_flops
+    set found 1
+  }
   foreach {patterns text} $reasons {
     foreach pattern $patterns {
       if {!$found && [string match $pattern $group]} {
@@ -202,6 +218,7 @@ set chained [dict size $on_chain]
 say "scan coverage of $database"
 say [format "flops on chains: %d of %d (%.2f%%), scan flops %d" $chained $registers_count \
   [expr {$registers_count ? 100.0 * $chained / $registers_count : 0}] $scan_flops]
+say "flops left off with their clock tied low by a TIELO: $tied_flops"
 say "state elements that are not flops: $memories memory macros, $latches latches"
 say "chain  clock      flops  first flop / last flop"
 set lengths {}
@@ -244,4 +261,4 @@ if {$registers_count == 0 || [llength $chains] == 0 || [llength $problems] || $u
   puts "FAIL scan coverage: $registers_count flops, [llength $chains] chains, [llength $problems] chain problems, $unexplained flops left off without a reason"
   exit 1
 }
-puts "PASS scan coverage: $chained of $registers_count flops on [llength $chains] chains"
+puts "PASS scan coverage: $chained of $registers_count flops on [llength $chains] chains, $tied_flops left off with their clock tied low"

@@ -713,7 +713,8 @@ class Netlist:
 def check_scan(path, netlist, buffers):
     records_of = {}
     unparsed = []
-    layout = {"design": 1, "scan_enable": 1, "hold": 3, "clock_gate": 7, "macro": None, "unchained": 2, "chain": 7, "cell": 5}
+    layout = {"design": 1, "scan_enable": 1, "hold": 3, "clock_gate": 7, "macro": None, "unchained": 2, "clock_tied": 3,
+              "chain": 7, "cell": 5}
     for line in open(path):
         if not line.strip() or line.startswith("#"):
             continue
@@ -732,7 +733,8 @@ def check_scan(path, netlist, buffers):
     drivers = {}
     for name, pins in netlist.pins.items():
         cell = netlist.cells[name]
-        outputs = [buffers[cell][1]] if cell in buffers else ["GCLK"] if netlist.kind(name) == "gate" else ["QN", "Q"]
+        outputs = [buffers[cell][1]] if cell in buffers else ["GCLK"] if netlist.kind(name) == "gate" \
+            else ["L"] if cell.startswith("TIELO") else ["QN", "Q"]
         for pin in outputs:
             if pin in pins:
                 drivers[pins[pin]] = (name, pin)
@@ -822,18 +824,31 @@ def check_scan(path, netlist, buffers):
            "; ".join(faults[:3]) if faults else
            f"{len(records_of['chain'])} chains traced through tge.v in the listed order, polarity, clock and scan output")
     named = [fields[2] for fields in records_of.get("cell", [])]
-    outside = (scan_flops - set(named)) | {fields[0] for fields in records_of.get("unchained", [])}
+    # A flop whose clock pin a TIELO holds low (an unused spare flop) is listed apart with its tie.
+    tied = {}
+    for name in scan_flops:
+        driver = drivers.get(netlist.pins[name].get("CLK"))
+        if driver and driver[1] == "L" and netlist.cells[driver[0]].startswith("TIELO"):
+            tied[name] = driver[0]
+    faults = []
+    listed_tied = set()
+    for name, master, tie in records_of.get("clock_tied", []):
+        if tied.get(name) != tie or netlist.cells.get(name) != master:
+            faults.append(f"{name} listed as {master} with its clock tied low by {tie}, "
+                          f"the netlist has {netlist.cells.get(name)} clocked from {tied.get(name) or 'no tie cell'}")
+        listed_tied.add(name)
+    outside = (scan_flops - set(named) - listed_tied) | {fields[0] for fields in records_of.get("unchained", [])}
     counts = {}
-    for name in named:
+    for name in named + list(listed_tied):
         counts[name] = counts.get(name, 0) + 1
     twice = {name for name, count in counts.items() if count > 1}
-    faults = []
     if outside:
         faults.append(f"not in a chain: {listed(outside)}")
     if twice:
         faults.append(f"in two places: {listed(twice)}")
     result("scan/coverage", not faults, "; ".join(faults) if faults else
-           f"every one of the {len(scan_flops)} scan flops of tge.v in one chain")
+           f"every one of the {len(scan_flops - listed_tied)} scan flops of tge.v in one chain"
+           + (f", and {len(listed_tied)} with their clock tied low listed apart" if listed_tied else ""))
 
     # scan enable, hold values and clock gates
     faults = []

@@ -1,6 +1,8 @@
 # Scan chains stitched by location: seven on core_clk in horizontal bands, one on ring_clk
 source $::env(TGE_ROOT)/flow/scripts/load.tcl
-load_stage 3_1_global_place.odb
+# after the spare cells where the layout has them (flow/scripts/3_1_spares.tcl)
+set spares [expr {[info exists ::env(TGE_SPARES)] && $::env(TGE_SPARES)}]
+load_stage [expr {$spares ? "3_1_spares.odb" : "3_1_global_place.odb"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,11 +49,27 @@ proc second_stage {flop} {
   error "scan: no second stage behind [$flop getName]"
 }
 
+# A flop whose clock pin a TIELO holds low (an unused spare flop) is clocked by nothing and joins
+# no chain. Once a fix clocks it, it is stitched like any other.
+proc clock_tied_low {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # flops by clock
 set flops {core_clk {} ring_clk {}}
 set first_stages {}
+set tied_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[clock_tied_low $inst]} {
+    incr tied_flops
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]
@@ -185,5 +203,6 @@ foreach flops $chains {
   incr index
 }
 close $report
+puts "scan: $tied_flops flops with their clock tied low on no chain"
 
 save_stage 3_2_scan_chains.odb

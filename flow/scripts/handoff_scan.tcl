@@ -117,13 +117,33 @@ proc scan_loads {net} {
   return $found
 }
 
-# scan flops, clock gates and macros
+# The TIELO that holds a flop's clock pin low (an unused spare flop), or ""
+proc clock_tie {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# scan flops, those with their clock tied low kept apart, clock gates and macros
 set flops {}
+set tied_flops {}
 set gates {}
 set macros {}
 foreach inst [$block getInsts] {
   switch [kind $inst] {
-    scan { lappend flops $inst }
+    scan {
+      if {[clock_tie $inst] eq ""} {
+        lappend flops $inst
+      } else {
+        lappend tied_flops $inst
+      }
+    }
     gate { lappend gates $inst }
     macro { lappend macros $inst }
   }
@@ -134,7 +154,7 @@ if {![llength $flops]} {
 
 # scan enable
 set enables {}
-foreach flop $flops {
+foreach flop [concat $flops $tied_flops] {
   lassign [source_of [$flop findITerm SE]] source master inversion
   dict incr enables [list $source $master $inversion]
 }
@@ -246,6 +266,12 @@ foreach flop $flops {
     incr unchained
   }
 }
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tied_flops] {
+  if {[dict exists $chained $flop]} {
+    error "handoff_scan: [$flop getName] is on a chain with its clock tied low"
+  }
+  puts $file "clock_tied [plain [$flop getName]] [[$flop getMaster] getName] [plain [[clock_tie $flop] getName]]"
+}
 
 foreach chain $chains {
   lassign $chain index scan_in scan_out inversion members
@@ -267,5 +293,5 @@ foreach chain $chains {
   puts "handoff_scan: chain $index from $scan_in to $scan_out on $clock, [llength $members] flops"
 }
 close $file
-puts "handoff_scan: [llength $chains] chains, [dict size $chained] of [llength $flops] scan flops ($unchained in no chain), [llength $gates] clock gates, [llength $macros] macros"
+puts "handoff_scan: [llength $chains] chains, [dict size $chained] of [llength $flops] scan flops ($unchained in no chain), [llength $tied_flops] scan flops with their clock tied low, [llength $gates] clock gates, [llength $macros] macros"
 puts "handoff_scan: wrote $output"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Draws the placed design from the shapes that flow/scripts/image.tcl writes."""
+import math
 import sys
 
 import klayout.db as kdb
@@ -11,13 +12,17 @@ shapes_file, image = sys.argv[1], sys.argv[2]
 kinds = {
     "reserved": 0xd0e4ff, "other": 0xb0b0b0, "u_ring_node": 0x8e44ad, "u_reg_bridge": 0x8e44ad,
     "u_gather": 0x27ae60, "u_write_path": 0xe67e22, "u_bank_array": 0x16a085, "u_read_front": 0x2e86de,
-    "macro": 0x34495e, "pin_edge": 0xf1c40f, "pin": 0xe74c3c, "die": 0x000000,
+    "macro": 0x34495e, "pin_edge": 0xf1c40f, "pin": 0xe74c3c, "spare": 0xff00ff, "reach": 0xc000c0,
+    "die": 0x000000,
 }
+# a spare group's reach, drawn as a circle round its centre (um)
+SPARE_REACH = 25.0
 
 layout = kdb.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("tge")
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
+groups = {}
 for line in open(shapes_file):
     kind, *fields = line.split()
     x0, y0, x1, y1 = map(int, fields[:4])
@@ -27,10 +32,19 @@ for line in open(shapes_file):
                                                    kdb.Point(x0, y1), kdb.Point(x0, y0)], 400))
         continue
     top.shapes(layers[kind]).insert(box)
+    if kind == "spare":
+        groups[fields[4]] = groups.get(fields[4], kdb.Box()) + box
     if kind == "macro":
         # The pins lie on the west edge in R0 and MX and on the east edge in R180 and MY.
         edge = x0 if fields[4] in ("R0", "MX") else x1 - 600
         top.shapes(layers["pin_edge"]).insert(kdb.Box(edge, y0, edge + 600, y1))
+
+for box in groups.values():
+    centre = box.center()
+    radius = SPARE_REACH / layout.dbu
+    circle = [kdb.Point(round(centre.x + radius * math.cos(step * math.pi / 36)),
+                        round(centre.y + radius * math.sin(step * math.pi / 36))) for step in range(73)]
+    top.shapes(layers["reach"]).insert(kdb.Path(circle, 150))
 
 # legend east of the die: a swatch and a label for each unit
 legend = {
@@ -38,6 +52,9 @@ legend = {
     "u_gather": "gather", "u_ring_node": "ring node and bridge", "other": "other cells",
     "macro": "SRAM macros", "pin_edge": "macro pin edge", "pin": "block pins", "reserved": "reserved M7",
 }
+if groups:
+    legend["spare"] = "spare cells"
+    legend["reach"] = f"{SPARE_REACH:.0f} um round a group"
 die = top.bbox()
 text_layer = layout.layer(len(kinds) + 1, 0)
 step = die.height() // 14

@@ -1,5 +1,5 @@
 # Geometry of the placed design for the layout picture that flow/scripts/image.py draws: die,
-# macros with their pin edge, cells by unit, pins and the reserved M7 stripes, in dbu
+# macros with their pin edge, cells by unit, spare cells by group, pins and the reserved M7 stripes, in dbu
 read_db $::env(TGE_FLOW_DIR)/3_place.odb
 set block [ord::get_db_block]
 set file [open $::env(TGE_FLOW_DIR)/3_place_shapes.txt w]
@@ -10,6 +10,10 @@ foreach inst [$block getInsts] {
   set corners "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   if {[[$inst getMaster] isBlock]} {
     puts $file "macro $corners [$inst getOrient]"
+    continue
+  }
+  if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} {
+    puts $file "spare $corners $group"
     continue
   }
   set unit other

@@ -145,10 +145,15 @@ def main():
 
     chains = trace_chains(design, directions, "scan_in", "scan_out", arguments.netlist)
 
-    # flop indices follow the chains; flops on no chain are loaded from the tested netlist's own state
+    # flop indices follow the chains; flops on no chain are loaded from the tested netlist's own state.
+    # A flop whose clock a TIELO holds low (an unused spare flop) holds nothing and has no
+    # counterpart in the reference, so it is left out.
     flops = [instance for chain, _ in chains for instance, _ in chain]
     on_chains = {instance.name for instance in flops}
-    unchained = [instance for instance in design.instances if FLOP.match(instance.master) and instance.name not in on_chains]
+    tied = netlist.tied_clock_flops(design)
+    unchained = [instance for instance in design.instances
+                 if FLOP.match(instance.master) and instance.name not in on_chains and instance.name not in tied]
+    tied_flops = sum(FLOP.match(instance.master) is not None and instance.name in tied for instance in design.instances)
     flops += unchained
     index = {instance.name: number for number, instance in enumerate(flops)}
     reference_flops = [instance for instance in reference.instances if FLOP.match(instance.master)]
@@ -315,7 +320,7 @@ endmodule
 
     lengths = " ".join(str(len(chain)) for chain, _ in chains)
     print(f"capture_setup: {len(chains)} chains of {lengths} flops, {len(unchained)} flops on no chain, "
-          f"{len(macros)} macros with {len(probes)} outputs read before the capture")
+          f"{tied_flops} with their clock tied low left out, {len(macros)} macros with {len(probes)} outputs read before the capture")
 
 
 if __name__ == "__main__":

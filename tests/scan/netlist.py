@@ -259,3 +259,18 @@ def port_bits(module, port):
     high, low = width
     step = -1 if high >= low else 1
     return [(port, index) for index in range(high, low + step, step)]
+
+
+def tied_clock_flops(module, clock="CLK"):
+    """{instance name: tie instance name} of the cells whose clock pin a TIELO drives (unused spare flops)."""
+    ties = {}
+    for instance in module.instances:
+        if instance.master.startswith("TIELO"):
+            for bit in instance.connections.get("L", []):
+                ties[bit] = instance.name
+    tied = {}
+    for instance in module.instances:
+        bits = instance.connections.get(clock, [])
+        if len(bits) == 1 and bits[0] in ties:
+            tied[instance.name] = ties[bits[0]]
+    return tied

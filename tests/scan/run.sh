@@ -26,10 +26,16 @@ for chain in 0 1 2 3 4 5 6 7; do
   arguments+=("+length$chain=${lengths[chain]}")
 done
 flops=$(grep -c -E '^\s*SDFH' "$netlist")
-if [ "$total" -ne "$flops" ]; then
-  echo "SCAN FAIL: the chains hold $total flops, the netlist $flops"
+# Flops whose clock a TIELO holds low (unused spare flops) are on no chain.
+tied=$(python3 -c 'import sys; sys.path.insert(0, sys.argv[1]); import netlist; module = netlist.read(sys.argv[2])[0]["tge"];
+tied = netlist.tied_clock_flops(module); print(sum(cell.master.startswith("SDFH") and cell.name in tied for cell in module.instances))' \
+  "$root/tests/scan" "$netlist") \
+  || { echo "SCAN FAIL: the netlist could not be read"; exit 1; }
+if [ "$total" -ne "$((flops - tied))" ]; then
+  echo "SCAN FAIL: the chains hold $total flops, the netlist $flops of which $tied with their clock tied low"
   exit 1
 fi
+echo "scan: $total flops on the chains, $tied more with their clock tied low"
 
 verilator --binary --timing -j "${SCAN_JOBS:-8}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module scan_tb \
   --Mdir "$out/obj" -o scan_sim "$root/tests/scan/scan_tb.sv" "$netlist" "$out/cells.v" "$out/clock_gates.v" \
