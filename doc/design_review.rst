@@ -7,8 +7,10 @@ cases through it and reported only faults that they could show. R1 to R11 are th
 review and S1 to S5 those of a second review of the revised plan. C1 to C7 came from the first
 routed layout and its sign-off (runs/route_second.rst) and changed the RTL after freeze. F1 and F2
 came from a reading of the released RTL against the documents, with directed simulations beyond the
-bench's own runs, which found no functional fault. Each fix is part of *tge
-specification* and *tge interface*, and the last column names the run or check that covers it.
+bench's own runs, which found no functional fault. E1 and E2 came from a reading of release 1.1's
+documents, run records and routed picture, without a flow run, and P1 to P3 from a reading of the
+spare-cell plan against the floorplan. Each fix is part of *tge specification* and *tge
+interface*, and the last column names the run or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +219,50 @@ specification* and *tge interface*, and the last column names the run or check t
        cycle in which the GO takes effect) at 1.0 and 0.909 ns, and fails on any other count. A
        simulation outside the bench measured 364 cycles from the register write to the first pixel
        (362 from the GO taking effect) and 372 to the first fabric request.
+   * - E1
+     - Release 1.1 has no spare cells, so a fix after tape-out can only be an all-layer change.
+     - high
+     - Release 1.2 places 38 groups of 29 spare cells after global placement (*tge
+       specification*, Spare cells). Every standard cell lies within 25 um of a group's centre.
+     - floorplan check ``spares/groups``, ``spares/reach``, ``spares/placed`` and
+       ``spares/isolated`` on the placed and the final database, seen failing on
+       ``tests/cases/flow/spare_faults.tcl`` (one group removed, one spare resized)
+   * - E2
+     - The base flow's ECO routes again every signal net on a pin with an M2 shape (15,439 nets on
+       release 1.1), a blanket guard against pins without access point (DRT-1231). Carried over to a
+       metal-only fix, that would change every routing mask.
+     - medium
+     - The base ECO keeps its route, since a new layout changes every mask anyway. A metal-only
+       fix routes only its changed nets while every other net is held as special wiring, and
+       splices their wires back.
+     - the base ECO's net count in the release 1.2 build's record; the fix's own route is the
+       metal-only fix's job and not yet run
+   * - P1
+     - Spare flops of a plain kind (DFFHQNx1) fail the project's scan check, which allows no flop
+       without scan, and a used one leaves full scan for good. Eight used flops on one chain break
+       the balance of at most two flops.
+     - medium
+     - The spare flops are SDFHx1, the chains' own flop, with the scan enable on ``scan_en`` and the
+       clock tied low. The chain stitcher and the scan checks pass a flop by while its clock is
+       tied. A used flop joins the chains, spread over several.
+     - floorplan check ``scan/coverage``, seen failing on a spare flop whose clock is connected and
+       that is on no chain (``tests/cases/flow/spare_faults.tcl``); ``make check-scan``
+   * - P2
+     - With groups kept out of the bank pin channels, a cell at the east edge of a channel is 28.8 um
+       or more from any group. A 25 um circle on a 35 um grid holds 1.6 groups on average, 2 to 4
+       flops, short of the 8 flops of the sized fix.
+     - medium
+     - Groups also stand in the row gap, at the channel mouths and inside the columns, wherever the
+       plan needs them. The fix size is restated from the placed layout. Every cell has one group
+       (24 gates, 4 flops) within 25 um, more than half have two, and most have three or more within
+       40 um.
+     - floorplan check ``spares/reach``; ``make report-spares`` (groups within 25 and 40 um of each
+       cell)
+   * - P3
+     - A detailed route of the routed database with only the changed nets opened takes as long as
+       the full route, because the router's passes go over the whole die (the 2,132-net trial of
+       runs/grade_eco.rst), and it moves neighbouring wires and clock trunks on every layer.
+     - low
+     - The base ECO is left as it is. The metal-only fix routes its changed nets in a session in
+       which every other net is special wiring.
+     - the trial in runs/grade_eco.rst; the fix's route is not yet run

@@ -446,6 +446,10 @@ It is a plain text file with one record a line and ``#`` comments. Instance name
    * - ``unchained``
      - instance, cell
      - a scan flop in no chain (none in a good build)
+   * - ``clock_tied``
+     - instance, cell, tie cell
+     - a scan flop whose clock pin the tie cell holds low (an unused spare flop), in no chain and
+       holding no state
 
 SDFH has only an inverting output, so every stage inverts and a chain of odd length returns its
 input inverted. There are seven chains on ``core_clk`` of 1,019 or 1,020 flops and one on
@@ -535,6 +539,51 @@ earlier database in a folder that also holds ``macros/``, for example ``HANDOFF_
 ``HANDOFF_DB``, ``HANDOFF_NETLIST``, ``HANDOFF_GDS`` and ``HANDOFF_DIR``. With ``HANDOFF_SPEF``
 empty the models rest on wires estimated from the placement, no ``tge.spef`` is written, and
 ``check-handoff`` fails on the missing file, as it must for views that cannot be handed off.
+
+Spare cells
+===========
+
+Release 1.2's layout holds 38 groups of spare cells for a fix in metal alone (*tge
+specification*, Spare cells). Release 1.1's layout has none. A group holds 4 INVx2, 4 NAND2xp5,
+4 NOR2xp33, 4 AO22x1, 2 AOI22xp5, 2 OAI22xp5, 2 XOR2xp5, 2 BUFx4, 4 SDFHx1 and one TIELOx1, all
+LVT, in four rows of about 3.35 um. The cells are named ``spare_<group>_<kind><n>`` in the top
+module (kinds ``inv``, ``nand``, ``nor``, ``ao``, ``aoi``, ``oai``, ``xor``, ``buf``, ``flop`` and
+``tie``), and every input of a group is on its net ``spare_<group>_tielo``. A spare flop's clock
+pin is on that net too, and its SE is on ``scan_en``.
+
+The groups are numbered from the south-west, row by row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Groups
+     - Where
+   * - ``spare_00`` to ``spare_07``
+     - south band, below the channel mouths
+   * - ``spare_08`` to ``spare_14``
+     - south band, at the mouths of the south macro row's columns
+   * - ``spare_15`` to ``spare_18``
+     - inside the columns of the south macro row (bank pin channels and west strip)
+   * - ``spare_19`` to ``spare_23``
+     - the row gap between the macro rows
+   * - ``spare_24`` to ``spare_27``
+     - inside the columns of the north macro row
+   * - ``spare_28`` to ``spare_32``
+     - at the mouths of the north macro row's columns
+   * - ``spare_33`` to ``spare_37``
+     - north band
+
+``make report-spares`` prints every group's centre and mix from the final database. Every standard
+cell lies within 25 um of a group's centre, so a fix finds 24 gates and 4 flops within 25 um of any
+cell, and more than half the cells find twice that (runs/spares_place.rst).
+
+A fix that uses a spare gate moves its inputs off the tie net and drives its output into the new
+load. A used flop takes its clock from the nearest leaf net of its clock tree, keeps SE on
+``scan_en``, and joins the scan chains, which must stay within two flops of each other, so used
+flops go to different chains. The scan description then changes, and the chip's test patterns with
+it. Gates and ties are dont_touch in the database, and no cell of the base layers may be added,
+moved or resized, fill included. The nets that the fix does not change keep their wires.
 
 Known weaknesses
 ================

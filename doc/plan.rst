@@ -710,6 +710,117 @@ the specification's figures for typical-only views, so the drop that rests on th
 The cell power comes from the workload run, and the grid run records the strap pitches and the drop.
 
 
+Spare cells
+-----------
+
+From release 1.2 the layout carries spare cells in the base layers, so that a late fix can be made
+in metal alone. They come in groups of one mix, 29 cells of the LVT flavour that the flops use:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 54
+
+   * - Kind
+     - Cell
+     - Count
+     - Typical use in a fix
+   * - ``inv``
+     - INVx2
+     - 4
+     - inversion, a polarity change
+   * - ``nand``, ``nor``
+     - NAND2xp5, NOR2xp33
+     - 4 each
+     - a missing term, a gated enable
+   * - ``ao``
+     - AO22x1
+     - 4
+     - a 2:1 select with an inverter, or a load-enable mux in front of a flop
+   * - ``aoi``, ``oai``
+     - AOI22xp5, OAI22xp5
+     - 2 each
+     - compound terms
+   * - ``xor``
+     - XOR2xp5
+     - 2
+     - a parity or compare bit
+   * - ``buf``
+     - BUFx4
+     - 2
+     - a long wire to the fix
+   * - ``flop``
+     - SDFHx1
+     - 4
+     - a new register, the chains' own scan flop
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - holds every input of the group
+
+A group is four rows of about 3.35 um (13.1 um of row, 3.54 um²). Its cells are named
+``spare_<group>_<kind><n>`` in the top module, with the group numbered from 00 at the south-west, so a
+fix finds them by name. Every input of a group is on its TIELO and every output is open. A spare
+flop's clock pin is tied low as well and its scan enable is on ``scan_en``, so it loads no clock
+tree and stays off the chains. Gates and the tie are dont_touch. The flops are not, because a
+dont_touch flop stops the tree builder (ODB-0370), but they stand FIRM like the gates, so no later
+step moves them, and no repair finds a path through them to resize.
+
+Every standard cell must lie within 25 um of a group's centre, measured from the cell's centre.
+One group then serves at most a circle of 1,963 um², or 1,624 um² in a hexagonal pattern. The
+rows outside the macros and their halos hold 24,119 um² (the spare stage's count in bins of
+1 um), which would need at least 16 groups if they formed one compact region. They do not. The
+macro rows split the middle of the die into seven columns 42 um tall in each macro row (the west
+strip, four bank pin channels with 9 um of rows, the middle column and the east margin), and a
+group in a 9 um channel reaches only about 430 um² of it. Each column therefore needs a group near
+its south mouth, one in or near the row gap between the macro rows, and one near its north mouth,
+and the 48 um tall south band needs a second row of groups below the mouths. The stage's plan
+comes to 38 groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15
+
+   * - Region
+     - Groups
+   * - south band, below the channel mouths
+     - 8
+   * - channel mouths of the south macro row
+     - 7
+   * - inside the columns of the south macro row
+     - 4
+   * - row gap between the macro rows
+     - 5
+   * - inside the columns of the north macro row
+     - 4
+   * - channel mouths of the north macro row
+     - 5
+   * - north band
+     - 5
+
+That is 1,102 cells, about 2.1% of the instances, and 134.6 um², which adds 0.35 points of
+utilization (49.01% to 49.36% at placement). The plan's first estimate of about 25 groups assumed a
+reach of 25 um over open rows. With a reach of 30 um the stage would need 26 groups.
+
+The stage (``flow/scripts/3_1_spares.tcl``) runs between global and detailed placement. It finds
+the rows, the macros with their halos and the fixed cells by query, lists every place where a group
+fits, and lets ``flow/scripts/spare_plan.py`` choose the fewest places that reach every 1 um bin of
+row sites within 24.29 um (25 um less half a bin's diagonal). The soft blockage over the row gap
+does not keep groups out. The stage records every spare's master, place and orientation in the
+database, and the floorplan check holds them to that record on the placed and the final database.
+
+A cell has at least one group within 25 um, which is 24 gates and 4 flops. More than half the
+cells have two groups within 25 um, and nearly every cell has three or more within 40 um. The
+counts of the release 1.2 build are in its run record.
+
+A fix takes its cells from the nearest groups. A used gate's inputs move from the tie to the fix's
+nets, and its output drives the new load. A used flop gets its clock from the nearest leaf net of
+its clock tree, keeps ``scan_en`` on its enable, and joins the scan chains. The used flops are
+spread over several chains so that the chains stay within two flops of each other. Only metal
+changes: no cell is added, moved or resized, fill included. The nets that the fix does not touch
+keep their wires. They are held as special wiring while only the changed nets are routed, and
+their wires are then spliced back, because a plain detailed route of the routed database moves
+neighbouring wires on every layer.
+
 Timing budgets
 ==============
 

@@ -1,6 +1,25 @@
 Release notes
 =============
 
+Since release 1.1
+-----------------
+
+Not released. Release 1.2 will be release 1.1's RTL on a layout with spare cells.
+
+Flow
+  * A stage after global placement (``flow/scripts/3_1_spares.tcl``, run with ``FLOW_SPARES=1``)
+    places 38 groups of 29 spare cells, 1,102 cells in all, so that every standard cell lies within
+    25 um of a group (*tge specification*, Spare cells). Without ``FLOW_SPARES`` the flow builds
+    release 1.1's layout unchanged.
+  * The chain stitcher passes by a flop whose clock a TIELO holds low.
+  * ``make report-spares`` lists the groups and how many lie within 25 and 40 um of each cell, and
+    ``make flow-image FLOW_IMAGE=...`` draws them with their reach.
+
+Checks
+  * The floorplan check holds the spares on the placed and the final database (``spares/groups``,
+    ``spares/reach``, ``spares/placed``, ``spares/isolated``), and the scan checks pass by a flop
+    whose clock is tied low while still failing on an unchained flop with a clock.
+
 Release 1.1: the 1.1 GHz grade
 ------------------------------
 

@@ -32,6 +32,22 @@ misses the grade by 74.5 ps at SS (runs/grade_measure.rst); release 1.1's RTL wa
 grade (runs/grade_rtl.rst), and its layout closed against the grade's constraints
 (runs/grade_layout.rst, runs/grade_eco.rst).
 
+**Release 1.2, in progress: spare cells in the base layers.** Release 1.2 is a layout revision of
+release 1.1's RTL, unchanged, on the same outline, pins, macros, M7 reservation and grid, with 38
+groups of spare cells (1,102 cells, 134.6 um², *tge specification*, Spare cells) so that a later
+fix can be made in metal alone. The spare stage runs when the layout is built with `FLOW_SPARES=1`.
+That layout has not yet been through a whole signoff run, so release 1.1's layout stays the
+signed-off one, and `make signoff` (with the default `FLOW_SPARES=0`) still builds it: a build
+without spares gives release 1.1's placed database byte for byte (runs/spares_place.rst). The
+spares were judged at placement and global route against release 1.1 (runs/spares_place.rst); the
+spare layout's build to GDS, its whole signoff runs, its views and its release run are still to
+come. Spare cells are counted apart from the design's cells wherever this README gives a count.
+
+![placed tge with spare cells](runs/tge_spares_place.png)
+
+The placement with spares (runs/spares_place.rst): the spare groups in magenta, each with a circle of
+25 um round its centre, over the design's cells by unit.
+
 ## Targets and results
 
 ### Release 1.1
@@ -139,6 +155,8 @@ CI). Build products go to `build/`.
 | `make handoff`, `make check-handoff`, `make views` | the hand-off views (GDS, LEF, Liberty of func, shift and the grade's 1g1_func at SS, TT and FF, netlist, SPEF, stand-alone SDCs, pin order, scan description) into `build/handoff/` from the final layout, then their check and its bad inputs, then the small views copied into `views/` (doc/integration.rst, Hand-off views) |
 | `make report-groups` | the worst setup and hold path of each group of the design on the final layout, one session a corner, for the run records |
 | `make model` | the Murphi models (outside CI) |
+| `FLOW_SPARES=1` | on any of the flow targets above: the layout with spare cells (release 1.2), in place of release 1.1's |
+| `make report-spares` | the spare groups of the final database (or `FLOW_SPARES_DB=3_place.odb`), their mix and the groups within 25 and 40 um of each cell, into `build/flow/reports/spares.rpt` |
 
 CI runs `.ci/run`, which installs its Debian packages and calls `make ci`.
 
@@ -169,6 +187,13 @@ does not read:
   is 36.4 ns, under the 4 ring periods that the interface requires, so no run of the locked bench
   tests a core reset at its minimum length in the grade. The extra bench's run `stale_tags` does
   (45 cycles at 909 ps), but an extra bench does not count at a release.
+
+Release 1.2 is open. Its layout with spare cells passed placement and global route
+(runs/spares_place.rst) but has no whole signoff run yet, no views under `views/` and no release run.
+Until it has them, `FLOW_SPARES` stays 0 by default and release 1.1 is the released layout. The
+checks of the spares in `make check-floorplan` and `make check-faults` run on a build with
+`FLOW_SPARES=1`; CI builds release 1.1's layout, so it prints the floorplan check's `SKIP spares`
+line and does not yet run the spare checks' bad input.
 
 Other open points:
 
