@@ -624,6 +624,14 @@ Each of these is known and left as it stands, with its reason:
   release 1.1's repeated every stage log of runs/grade_eco.rst's build, the ECO at 11 threads
   included (runs/release_1_1.rst). No other thread counts were tried: rebuild with
   ``FLOW_THREADS=8`` and ``FLOW_ECO_THREADS=11``, the defaults.
+* Spare cells (release 1.2's layout). The record of the spares' masters and places is a property
+  of the OpenROAD database, which a DEF round trip drops, so a metal-only fix made in a DEF session
+  must carry the record over by its own means. The floorplan check knows no used spare yet: a fix
+  fails ``spares/groups``, ``spares/placed`` and ``spares/isolated`` until the record lists the
+  spares it uses and the checks allow them. The 70 inputs of a group hang on one TIELOx1, with no
+  violation in the placement's electrical report. A spare flop counts as unused only while a TIELO
+  drives its clock net directly. A clock tied through a buffer counts as a clocked flop off the
+  chains and fails, which errs on the safe side.
 
 Figures
 =======

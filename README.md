@@ -193,7 +193,10 @@ Release 1.2 is open. Its layout with spare cells passed placement and global rou
 Until it has them, `FLOW_SPARES` stays 0 by default and release 1.1 is the released layout. The
 checks of the spares in `make check-floorplan` and `make check-faults` run on a build with
 `FLOW_SPARES=1`; CI builds release 1.1's layout, so it prints the floorplan check's `SKIP spares`
-line and does not yet run the spare checks' bad input.
+line and does not yet run the spare checks' bad input. The plan needs 38 groups rather than the first
+estimate's 25, because the bank pin channels and the row gap take groups of their own. The floorplan
+check knows no used spare yet, and the spare record is a database property that a DEF round trip
+drops; both matter to the metal-only fix that follows (doc/integration.rst, Known weaknesses).
 
 Other open points:
 
