@@ -7,7 +7,8 @@ of its own, from the synthesis and floorplan of release 1.1's build (their stage
 It is judged here against release 1.1's layout at the same stages, from the build of
 runs/grade_eco.rst, whose stage logs the release run repeated (runs/release_1_1.rst). The place
 stage ran with versions of the two spare scripts that differ from the committed ones only in their
-comments. The build then went on to GDS in the same folder; its record is a run of its own.
+comments. The place stage of the committed scripts, run again in a fresh folder at 8 threads, wrote
+the same ``3_1_spares.odb`` and ``3_place.odb`` byte for byte, with the same spare log. The build then went on to GDS in the same folder; its record is a run of its own.
 
 Spare stage
 -----------
