@@ -195,6 +195,19 @@ description equals the committed ``views/tge.scan``. Before the change, the spar
 the scan coverage, the clock gating and the scan description. Their runs on the final database
 with spares belong to the build's record.
 
+The signoff command's netlist checks were run ahead of the layout on the placed database with
+spares, copied into a scratch build folder as ``6_final.odb`` beside its synthesized netlist
+(``signoff run signoff/tge.toml --only equiv,rtl,structure,gatesim -j 4``)::
+
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  equiv        6 of 6 items passed, 33 s
+    PASS  rtl          6 of 6 items passed, 304 s
+    PASS  gatesim      24 of 24 items passed, 845 s
+    SIGNOFF PARTIAL tge (not signed off): 4 passed; not run: ...
+
+So the spares, with their outputs open and their inputs tied, need no entry in the signoff
+configurations. These four run again on the final layout in its whole run.
+
 A build without spares (``FLOW_SPARES=0``, the default) gives release 1.1's placed database byte for
 byte: the place stage in a fresh folder wrote a ``3_place.odb`` equal to release 1.1's, and its logs
 differ only in the stitcher's new count line (``scan: 0 flops with their clock tied low``).
