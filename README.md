@@ -39,9 +39,10 @@ fix can be made in metal alone. The spare stage runs when the layout is built wi
 That layout has not yet been through a whole signoff run, so release 1.1's layout stays the
 signed-off one, and `make signoff` (with the default `FLOW_SPARES=0`) still builds it: a build
 without spares gives release 1.1's placed database byte for byte (runs/spares_place.rst). The
-spares were judged at placement and global route against release 1.1 (runs/spares_place.rst); the
-spare layout's build to GDS, its whole signoff runs, its views and its release run are still to
-come. Spare cells are counted apart from the design's cells wherever this README gives a count.
+spares were judged at placement and global route against release 1.1 (runs/spares_place.rst), and
+the spare layout was built to GDS, where every project check of `make signoff-checks` passed on it
+(runs/spares_build.rst). Its whole signoff runs, its committed views and its release run are still
+to come. Spare cells are counted apart from the design's cells wherever this README gives a count.
 
 ![placed tge with spare cells](runs/tge_spares_place.png)
 
@@ -188,8 +189,9 @@ does not read:
   tests a core reset at its minimum length in the grade. The extra bench's run `stale_tags` does
   (45 cycles at 909 ps), but an extra bench does not count at a release.
 
-Release 1.2 is open. Its layout with spare cells passed placement and global route
-(runs/spares_place.rst) but has no whole signoff run yet, no views under `views/` and no release run.
+Release 1.2 is open. Its layout with spare cells was built to GDS and passed the project's checks
+(runs/spares_place.rst, runs/spares_build.rst), but has no whole signoff run yet, no views under
+`views/` and no release run.
 Until it has them, `FLOW_SPARES` stays 0 by default and release 1.1 is the released layout. The
 checks of the spares in `make check-floorplan` and `make check-faults` run on a build with
 `FLOW_SPARES=1`; CI builds release 1.1's layout, so it prints the floorplan check's `SKIP spares`
