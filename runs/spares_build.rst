@@ -5,7 +5,9 @@ Release 1.1's RTL with the 38 spare-cell groups of runs/spares_place.rst, built 
 record's global route through detailed route, the ECO, fill, the final report and the GDS, in the
 same build folder (``FLOW_SPARES=1``, 8 threads, 11 for the ECO). The committed flow files equal the
 build's (the stage keys of a checkout of 7926303 match every stamp). The project's checks of
-``make signoff-checks`` then ran on the final layout. It is compared with release 1.1's layout, the
+``make signoff-checks`` then ran on the final layout, ``make views`` copied its small views into
+that checkout's ``views/`` (not committed), and ``make signoff-run`` judged both configurations,
+side by side, without ``--record``. Together these are the steps of ``make signoff``. It is compared with release 1.1's layout, the
 build of runs/grade_eco.rst that the release run repeated (runs/release_1_1.rst). Figures through the
 macros rest on the typical-only SRAM views and are estimates.
 
@@ -148,3 +150,65 @@ Project checks
       cells by count: 1: 378, 2: 4118, 3: 14987, 4: 16152, 5: 11354, 6: 2882, 7: 276
 
 ``runs/tge_spares_route.png`` is the routed layout from this build's GDS.
+
+Sign-off
+--------
+
+Both whole runs, against the spare layout's own views::
+
+    SIGNOFF PASS tge: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tge_1g1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` passed 15 of 15 in each, and ``record`` 21 of 21 against release 1.1's
+runs/signoff.csv, which this run did not renew. Figures from each run's report.json, against release
+1.1's release run (runs/release_1_1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - with spares
+   * - tge_1g1 setup in func at SS / TT / FF (ps)
+     - +20.1 / +128.9 / +178.8
+     - +9.7 / +132.2 / +182.2
+   * - tge setup in func at SS / TT / FF (ps)
+     - +76.3 / +169.9 / +219.8
+     - +81.5 / +173.2 / +223.2
+   * - hold at FF, func / shift (ps)
+     - +7.2 / +7.7
+     - +8.2 / +8.8
+   * - setup in shift at SS (ps)
+     - +457.0
+     - +460.7
+   * - port registers at SS, from the mean arrival (bar 45.45 ps for the grade, 50 for tge)
+     - 42.15 ps
+     - 41.77 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 38.4 ps
+     - 39.3 ps
+   * - static IR drop, tge_1g1 / tge (limit 3%)
+     - 2.05% / 1.88%
+     - 1.95% / 1.79%
+   * - power on the workload at TT, tge_1g1 / tge (estimates)
+     - 92.6 / 85.1 mW
+     - 92.7 / 85.1 mW
+   * - cells / cell area (signoff placement)
+     - 50,171 / 7,262.8 um²
+     - 51,249 / 7,385.6 um² (1,102 spares, 134.6 um²)
+   * - utilization of the core (signoff placement)
+     - 51.25%
+     - 51.57%
+   * - wire / vias
+     - 547,719 um / 618,399
+     - 546,490 um / 624,531
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+
+The grade keeps 9.7 ps of setup at SS, 10.4 ps less than release 1.1, on the sequencer's column
+limit. Hold gave nothing away: +8.2 ps at FF against +7.2. The other figures moved by under 5 ps,
+0.1 point of IR drop and 0.32 point of utilization. Still open for release 1.2: the committed views
+and runs/signoff.csv of this layout, ``FLOW_SPARES=1`` as the default, and the release run from an
+empty build folder.
+

@@ -40,9 +40,11 @@ That layout has not yet been through a whole signoff run, so release 1.1's layou
 signed-off one, and `make signoff` (with the default `FLOW_SPARES=0`) still builds it: a build
 without spares gives release 1.1's placed database byte for byte (runs/spares_place.rst). The
 spares were judged at placement and global route against release 1.1 (runs/spares_place.rst), and
-the spare layout was built to GDS, where every project check of `make signoff-checks` passed on it
-(runs/spares_build.rst). Its whole signoff runs, its committed views and its release run are still
-to come. Spare cells are counted apart from the design's cells wherever this README gives a count.
+the spare layout was built to GDS, where every project check passed and both configurations signed
+off in a whole run against its own views (runs/spares_build.rst: `SIGNOFF PASS tge` and `SIGNOFF
+PASS tge_1g1`, 30 passed each; the grade's setup at SS +9.7 ps, hold +8.2 ps). Its views are not yet
+committed, runs/signoff.csv not yet renewed for it, and its release run is still to come, so
+`FLOW_SPARES` stays 0 here and the committed views remain release 1.1's. Spare cells are counted apart from the design's cells wherever this README gives a count.
 
 ![placed tge with spare cells](runs/tge_spares_place.png)
 
@@ -189,9 +191,9 @@ does not read:
   tests a core reset at its minimum length in the grade. The extra bench's run `stale_tags` does
   (45 cycles at 909 ps), but an extra bench does not count at a release.
 
-Release 1.2 is open. Its layout with spare cells was built to GDS and passed the project's checks
-(runs/spares_place.rst, runs/spares_build.rst), but has no whole signoff run yet, no views under
-`views/` and no release run.
+Release 1.2 is open. Its layout with spare cells was built to GDS, passed the project's checks and
+signed off in a whole run of both configurations (runs/spares_place.rst, runs/spares_build.rst), but
+its views are not under `views/`, runs/signoff.csv is release 1.1's, and it has no release run.
 Until it has them, `FLOW_SPARES` stays 0 by default and release 1.1 is the released layout. The
 checks of the spares in `make check-floorplan` and `make check-faults` run on a build with
 `FLOW_SPARES=1`; CI builds release 1.1's layout, so it prints the floorplan check's `SKIP spares`
