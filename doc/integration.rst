@@ -60,7 +60,7 @@ inside the block, so its clock must run during the reset.
      - one reset for every node of a ring, reaching neighbouring nodes no more than 7 ring periods
        apart
    * - ``core_rst_n``
-     - 4 ring periods (40 cycles at 1.0 GHz)
+     - 4 ring periods (40 cycles at 1.0 GHz, 45 at 1.1 GHz)
      - one slice at a time is fine, at any time
    * - ``fab_rst_n``
      - 8 core cycles
@@ -124,8 +124,10 @@ and keeps its header.
      - 15,640 cycles, 156 us
      - 26,840 cycles, 268 us
 
-The simulated figures come from ``make test-ring`` (five nodes behind a master model,
-``tests/ring/tge_ring_chain_tb.sv``; its log prints them as ``FIGURE`` lines). The figures at
+Each figure is an upper bound between tge nodes, and a hop counts from the ``ring_in_req`` toggle
+of byte 0 to the ``ring_out_req`` toggle of byte 0. The simulated figures come from ``make
+test-ring`` (five nodes behind a master model, ``tests/ring/tge_ring_chain_tb.sv``; its log prints
+them as ``FIGURE`` lines). The figures at
 40 ns links add 4 ring cycles to each of ``req`` and ``ack`` per byte, as in *tge specification*
 (Ring timing); no simulation of 144 nodes was run. The ring reset is one signal for all nodes: each
 node needs 16 ring periods of ``ring_rst_n`` low (160 ns), with neighbouring nodes seeing it no more

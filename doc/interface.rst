@@ -183,8 +183,9 @@ in at all.
 
 ``sh_done[s]`` pulses once for every completed tile of slot s, and the two slots can complete in
 either order. A read taken in the cycle of the pulse or later returns the whole tile. The cluster
-pulses ``sh_release[s]`` once for each tile, after the data of its last read of the slot's rows has
-returned, and the rows may be written again from the next cycle.
+pulses ``sh_release[s]`` once for each tile, no earlier than the cycle of that tile's ``sh_done[s]``
+and after the data of its last read of the slot's rows has returned, and the rows may be written
+again from the next cycle.
 
 Gather result
 =============
@@ -197,7 +198,7 @@ halo_h and w0 = q × conv_stride_w − halo_w (signed):
   1) ≥ W + halo_w.
 * Otherwise q returns to 0 and p advances, unless likewise h0 + conv_stride_h + dil_h × (R − 1) ≥ H +
   halo_h.
-* Otherwise q and p return to 0 and n advances, or returns to 0 from N − 1.
+* Otherwise q and p return to 0 and n advances, or returns to 0 when n + 1 ≥ N.
 
 So there are Q = floor((W + 2 × halo_w − dil_w × (S − 1) − 1)/conv_stride_w) + 1 output columns
 where that is at least 1. A start pixel outside the output follows the same rules from where it is.
@@ -296,7 +297,9 @@ Each slot keeps a running flag, a 16-bit count of queued tiles, a sticky release
 in the pixel walk.
 
 * An accepted GO starts tile 0 at the start pixel and queues T − 1 more tiles. It clears the release
-  flag and the GO refused flag. A refused GO sets the GO refused flag.
+  flag and the GO refused flag. A refused GO sets the GO refused flag. A GO does not wait for the
+  release flag, so it must follow the cluster's release of the slot's previous tile; a pulse after
+  it releases tile 0.
 * NEXT adds one queued tile. It is refused when 65,535 tiles are already queued, or when the slot has
   had no accepted GO since the last core reset or since a field of the slot was last written.
 * ``sh_release[s]`` sets the release flag of slot s. Every start of a tile of slot s clears it.
@@ -363,7 +366,7 @@ Packet
      - data, least significant byte first
    * - 7
      - status, bit 0 refused (ORed in by every node that refuses) and bit 1 executed (set by a node
-       that executes it)
+       that executes it); bits 7 to 2 pass unchanged
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +418,7 @@ Resets
      - ``fab_req_valid`` and ``fab_ret_credit`` are 0 and ``fab_ret_valid`` is ignored
 
 Each reset is synchronized in two flops of its own clock, so its clock must run. The column "While
-it is asserted" holds from the third rising edge of the reset's clock after the port is sampled low.
+it is asserted" holds from the second rising edge after the edge that first samples the port low.
 In the two cycles before, the logic still runs: a read request can be taken, ``sh_done`` can pulse,
 ``fab_req_valid`` can stay high and a register access can be answered. Whatever such a cycle starts
 is then cleared by the reset like the rest. A reset must last at least:
@@ -430,7 +433,7 @@ is then cleared by the reset like the rest. A reset must last at least:
      - 16 ring periods
      - reaches every node of a ring, neighbours no more than 7 ring periods apart
    * - ``core_rst_n``
-     - 4 ring periods (40 cycles at 1.0 GHz, 44 at 1.1 GHz)
+     - 4 ring periods (40 cycles at 1.0 GHz, 45 at 1.1 GHz)
      - may start and end at any time
    * - ``fab_rst_n``
      - 8 cycles
@@ -468,10 +471,12 @@ Where requests meet
        the live rows of the two descriptor slots overlap. The sector written last stays, and which one that is follows the
        fabric's return order, so it is free. Software must avoid both.
    * - a queued tile and ``sh_release``
-     - The tile starts when the previous tile has completed and the release flag is set, in either
-       order. A pulse in the same cycle as a start of that slot is dropped, since the start clears the
-       flag. A pulse longer than one cycle sets the flag again after the start, so it must last one
-       cycle.
+     - The tile starts when the previous tile has completed and the release flag is set. The
+       cluster's pulse for a tile comes no earlier than that tile's ``sh_done[s]`` (Shader read port),
+       so it always finds the tile completed. A pulse in the same cycle as a start of that slot is
+       dropped, since the start clears the flag, and one before the start is absorbed by a flag that
+       is already set. A pulse longer than one cycle sets the flag again after the start, so it must
+       last one cycle.
    * - a field write to an active slot
      - Refused, and nothing changes. A read of any register is answered.
    * - GO against a slot whose last tile is completing
@@ -491,7 +496,8 @@ Where requests meet
    * - an access while the ring is in reset
      - No byte is taken and the packet that a node holds is lost. An access inside the bridge when the
        reset starts may or may not take effect in the core, and gets no answer. After a ring reset the
-       master reads back what it needs.
+       master reads back what it needs. A GO or NEXT that was cut off shows in CTRL only while its
+       tiles run or are queued; after that only ``sh_done`` shows whether it ran.
    * - a read request taken before a core reset
      - dropped, no ``sh_rd_data_valid``
    * - returns for tags outstanding at a core reset

@@ -396,8 +396,9 @@ measured yet.
      -
      -
    * - GO to first fabric request
-     - about 370 cycles
-     - 370 cycles
+     - about 370 cycles from the GO taking effect, about 400 from tge's acknowledge of the packet's
+       last byte
+     - 370 cycles from the GO taking effect
      - extra bench, ``test=setup``
 
 

@@ -71,7 +71,7 @@ the macros rest on typical-only SRAM views and are estimates.
 | sustained gather | >= 32 B/cycle | 32.00 | 32.00 | signoff bench, test=workload |
 | conflict-free reads | >= 128 B/cycle | 128.00 | 128.00 | signoff bench, test=workload |
 | read latency without conflicts | <= 4 cycles | 4 | 4 | signoff bench, test=workload |
-| gather at a fabric latency of 100 cycles | 64/(L+9) sectors a cycle, no hang | 18.62 B/cycle (18.79 expected) | 18.62 B/cycle | signoff bench, test=fabric_stress |
+| gather at a fabric latency of 100 cycles | 64/(L+9) sectors a cycle, no hang | 18.62 B/cycle, the limit at L = 101 (see below) | 18.62 B/cycle, the same | signoff bench, test=fabric_stress |
 | instances | about 48,000 (ceiling 96,000) | 50,171 in the final report; 38,821 logic cells, buffers and ties aside | the same | flow report, signoff size |
 | outline | 48% at 1.4:1, frozen at RTL freeze | 235.494 x 168.210 um, 39,612.4 um² | the same | runs/rtl_freeze.rst, signoff placement |
 | utilization | 48% at the floorplan | 50.69% final (flow report; signoff's placement check reads 51.25% of the core) | the same | flow report, release_1_1 |
@@ -92,6 +92,12 @@ the macros rest on typical-only SRAM views and are estimates.
 | coverage, locked bench alone | 90% of lines and branches | 99.80% lines, 99.76% branches | 99.80% lines, 98.80% branches | signoff coverage, release_1_1 |
 | mutants and coverage with the extra bench (`tests/bench`, outside a release) | | 30 of 30, 20 of 20; 100% and 100% | the same | signoff, grade_eco |
 
+The gather row counts the requests taken between the 128th and the 896th of one 64-pixel tile
+(tb/tge_tb.sv, `test_fabric_stress`). The bench's fabric, set to a latency of 100, drives each
+return in the cycle after its 100th (tb/tge_tb_fabric.sv), so tge samples it 101 cycles after
+acceptance, and 64/(101+9) sectors a cycle is 18.62 B/cycle. At L = 100 the limit is 18.79 B/cycle.
+The bench fails below 90% of 18.79.
+
 ### Release 1.0
 
 Release 1.0's figures, at 1.0 GHz, on its own layout. They come from the sixth run to GDS
@@ -108,7 +114,7 @@ SRAM views and are estimates.
 | sustained gather | >= 32 B/cycle | 32.00 | signoff bench, test=workload |
 | conflict-free reads | >= 128 B/cycle | 128.00 | signoff bench, test=workload |
 | read latency without conflicts | <= 4 cycles | 4 | signoff bench, test=workload |
-| gather at a fabric latency of 100 cycles | 64/(L+9) sectors a cycle, no hang | 18.62 B/cycle (18.79 expected) | signoff bench, test=fabric_stress |
+| gather at a fabric latency of 100 cycles | 64/(L+9) sectors a cycle, no hang | 18.62 B/cycle, the limit at L = 101 (see release 1.1) | signoff bench, test=fabric_stress |
 | instances | about 48,000 (ceiling 96,000) | 48,610 placed (no taps or fill), 47,913 in the final report | flow reports, closure_fifth |
 | outline | 48% at 1.4:1, frozen at RTL freeze | 235.494 x 168.210 um, 39,612.4 um² | runs/rtl_freeze.rst |
 | utilization | 48% at the floorplan | 47.34% at the floorplan, 49.70% final (cells, taps and macros) | flow reports, closure_fifth |
