@@ -58,7 +58,8 @@ inside the block, so its clock must run during the reset.
    * - ``ring_rst_n``
      - 16 ring periods
      - one reset for every node of a ring, reaching neighbouring nodes no more than 7 ring periods
-       apart
+       apart; the master's link to the first slice must not fall to 0 more than 5 ring periods
+       before that slice's ``ring_rst_n`` falls, the same limit as between nodes
    * - ``core_rst_n``
      - 4 ring periods (40 cycles at 1.0 GHz, 45 at 1.1 GHz)
      - one slice at a time is fine, at any time

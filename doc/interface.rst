@@ -445,7 +445,8 @@ The lengths are derived in *tge specification*, section Resets. After a reset en
   from the first cycle after the reset is taken in the first cycle with ready high.
 * A register access that reaches the core after its synchronized reset has ended is executed.
 * A byte whose ``req`` toggles in any ring cycle after ``ring_rst_n`` rises is taken. A sender must
-  not toggle ``req`` while the receiver is in reset.
+  not toggle ``req`` while the receiver is in reset, and its link must not fall to 0 more than 5 ring
+  periods before the receiver's ``ring_rst_n`` falls, which the link of a tge node never does.
 
 A core reset and a ring reset may overlap in any way. Each does its own part, and neither of them,
 alone or together, clears the fabric tracker. Only ``fab_rst_n`` does that, together with the
