@@ -1024,8 +1024,9 @@ case below as ``bench run test=NAME``.
    * - ring
      - broadcast write to a busy slot, broadcast read, completed header, hop decrement
    * - core_reset
-     - core reset alone at 40 cycles in mid-traffic with staging full and returns held, ring accesses
-       during it, the first access after it, stale returns dropped, credits balanced
+     - core reset alone at its minimum of 4 ring periods (40 cycles at 1.0 GHz, 45 at 1.1 GHz) in
+       mid-traffic with staging full and returns held, ring accesses during it, the first access
+       after it, stale returns dropped, credits balanced
    * - ring_reset
      - ring reset alone at 16 periods in mid-packet, the first packet after it, gather and reads
        unaffected

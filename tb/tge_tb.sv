@@ -12,10 +12,14 @@ module tge_tb;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
 
+  // the core reset lasts 4 ring periods, whatever the core period
+  int core_reset_cycles = 40;
+
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    core_reset_cycles = int'($ceil(4.0 * RING_PERIOD / core_period));
     #0.05;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
@@ -207,7 +211,6 @@ module tge_tb;
   endtask
 
   // minimum reset lengths
-  localparam int CORE_RESET_CYCLES = 40;
   localparam int RING_RESET_PERIODS = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
 
@@ -879,7 +882,7 @@ module tge_tb;
       fab_rst_n = 1'b1;
       wait_cycles(30);
       fork
-        core_reset(CORE_RESET_CYCLES, 1);
+        core_reset(core_reset_cycles, 1);
         ring_reset(RING_RESET_PERIODS);
       join
     end else begin
@@ -891,7 +894,7 @@ module tge_tb;
           wait_cycles(FABRIC_RESET_CYCLES);
           #0.1;
           fab_rst_n = 1'b1;
-          wait_cycles(CORE_RESET_CYCLES - FABRIC_RESET_CYCLES);
+          wait_cycles(core_reset_cycles - FABRIC_RESET_CYCLES);
           #0.1;
           core_rst_n = 1'b1;
         end
@@ -1468,7 +1471,7 @@ module tge_tb;
     next_tile(0);
     reg_write(0, CTRL, {30'd0, CMD_NEXT}, 1, refused);
     check_ctrl(0, 32'hFFFF_0000, 32'hFFFF_0003);
-    core_reset(CORE_RESET_CYCLES, 0);
+    core_reset(core_reset_cycles, 0);
     wait_cycles(10);
     check_ctrl(0, 32'h0, 32'hFFFF_FFFF);
     auto_release = 1;
@@ -1608,7 +1611,7 @@ module tge_tb;
     while (!(u_master.busy && u_master.byte_index == 7 && u_master.wait_count == 0))
       @(posedge core_clk);
     wait_cycles(offset);
-    core_reset(CORE_RESET_CYCLES, 0);
+    core_reset(core_reset_cycles, 0);
     ring_take(request, response, lost);
     if (lost) begin
       fail($sformatf("offset %0d: write lost across a core reset", offset));
@@ -1669,7 +1672,7 @@ module tge_tb;
     wait_cycles(50);
     note($sformatf("core reset with %0d tags held in the fabric", u_fabric.in_fabric()));
     fork
-      core_reset(CORE_RESET_CYCLES, 0);
+      core_reset(core_reset_cycles, 0);
       begin
         // stale returns start in the first cycle after the reset ends
         @(posedge core_rst_n);
@@ -1702,7 +1705,7 @@ module tge_tb;
         @(posedge core_clk);
     note($sformatf("core reset with %0d credits at the fabric and %0d tags in it", u_fabric.credits,
                    u_fabric.in_fabric()));
-    core_reset(CORE_RESET_CYCLES, 0);
+    core_reset(core_reset_cycles, 0);
     wait_cycles(200);
     start = cycle;
     while (!u_fabric.idle() && cycle - start < 2000)
@@ -1971,10 +1974,10 @@ module tge_tb;
     wait_cycles(100);
     fork
       if (core_first) begin
-        core_reset(CORE_RESET_CYCLES, 0);
+        core_reset(core_reset_cycles, 0);
       end else begin
         wait_cycles(skew);
-        core_reset(CORE_RESET_CYCLES, 0);
+        core_reset(core_reset_cycles, 0);
       end
       if (core_first) begin
         wait_cycles(skew);
@@ -2018,7 +2021,7 @@ module tge_tb;
     go(1, 1);
     wait_cycles(300);
     fork
-      core_reset(CORE_RESET_CYCLES, 1);
+      core_reset(core_reset_cycles, 1);
       ring_reset(RING_RESET_PERIODS);
     join
     u_cluster.stream_rows = 0;

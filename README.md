@@ -188,14 +188,8 @@ changes. After a change to the layout, `make views` copies the new small views i
 
 ## Open items
 
-No sign-off item of either grade is open: `signoff/pending` does not exist, and both release runs
-passed with the release bars. `tb/pending` holds one row of the project's own, which the verdict
-does not read:
-
-- `bench_core_reset_length`: the locked bench holds `core_rst_n` low for 40 cycles, which at 909 ps
-  is 36.4 ns, under the 4 ring periods that the interface requires, so no run of the locked bench
-  tests a core reset at its minimum length in the grade. The extra bench's run `stale_tags` does
-  (45 cycles at 909 ps), but an extra bench does not count at a release.
+No sign-off item of either grade is open: `signoff/pending` does not exist, `tb/pending` is empty,
+and both release runs passed with the release bars.
 
 Release 1.2 is open. Its layout with spare cells was built to GDS, passed the project's checks and
 signed off in a whole run of both configurations (runs/spares_place.rst, runs/spares_build.rst), but
